@@ -88,7 +88,8 @@ $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.odb $(3)
 	  2>&1 | tee $(BUILD)/$(1)/logs/6_gds.log > /dev/null
 endef
 
-LATE_TCL := flow/common/fence_members.tcl flow/common/check_supplies.tcl flow/common/report_stage.tcl flow/common/rebuffer_chains.tcl
+TILE_VIEWS := $(addprefix $(BUILD)/$(TILE)/views/$(TILE),.lef _slow.lib _typ.lib _fast.lib)
+LATE_TCL := flow/common/clock_balance.tcl flow/common/fence_members.tcl flow/common/check_supplies.tcl flow/common/report_stage.tcl flow/common/rebuffer_chains.tcl
 
 $(eval $(call synthesis,tile,$(TILE),$(TILE_RTL)))
 $(eval $(call stage,tile,$(TILE),2_floorplan,flow/tile/floorplan.tcl,$(BUILD)/$(TILE)/1_synth.v))
@@ -104,20 +105,20 @@ $(eval $(call stage,tile,$(TILE),6_final,flow/common/final.tcl,$(BUILD)/$(TILE)/
 $(eval $(call stream,$(TILE),))
 
 $(eval $(call synthesis,top,$(TOP),$(TOP_RTL)))
-$(eval $(call stage,top,$(TOP),2_floorplan,flow/top/floorplan.tcl,$(BUILD)/$(TOP)/1_synth.v flow/top/pins.txt $(BUILD)/$(TILE)/views/$(TILE).lef $(BUILD)/$(TILE)/stamps/views.sha))
+$(eval $(call stage,top,$(TOP),2_floorplan,flow/top/floorplan.tcl,$(BUILD)/$(TOP)/1_synth.v flow/top/pins.txt $(TILE_VIEWS)))
 $(eval $(call stage,top,$(TOP),2_scan,flow/common/scan_swap.tcl,$(BUILD)/$(TOP)/2_floorplan.odb))
 $(eval $(call stage,top,$(TOP),2_pdn,flow/top/pdn.tcl,$(BUILD)/$(TOP)/2_scan.odb flow/common/check_supplies.tcl))
 $(eval $(call stage,top,$(TOP),3_gplace,flow/common/global_place.tcl,$(BUILD)/$(TOP)/2_pdn.odb))
 $(eval $(call stage,top,$(TOP),3_scan,flow/common/scan_stitch.tcl,$(BUILD)/$(TOP)/3_gplace.odb $(BUILD)/$(TILE)/reports/scan_chains.txt))
-$(eval $(call stage,top,$(TOP),3_place,flow/common/place.tcl,$(BUILD)/$(TOP)/3_scan.odb $(BUILD)/$(TILE)/stamps/views.sha flow/common/fence_members.tcl flow/common/check_supplies.tcl flow/common/report_timing.tcl))
-$(eval $(call stage,top,$(TOP),4_cts,flow/common/cts.tcl,$(BUILD)/$(TOP)/3_place.odb $(BUILD)/$(TILE)/stamps/views.sha $(LATE_TCL)))
+$(eval $(call stage,top,$(TOP),3_place,flow/common/place.tcl,$(BUILD)/$(TOP)/3_scan.odb $(TILE_VIEWS) flow/common/fence_members.tcl flow/common/check_supplies.tcl flow/common/report_timing.tcl))
+$(eval $(call stage,top,$(TOP),4_cts,flow/common/cts.tcl,$(BUILD)/$(TOP)/3_place.odb $(TILE_VIEWS) $(LATE_TCL)))
 $(eval $(call stage,top,$(TOP),5_groute,flow/common/global_route.tcl,$(BUILD)/$(TOP)/4_cts.odb $(LATE_TCL)))
 $(eval $(call stage,top,$(TOP),5_route,flow/common/detail_route.tcl,$(BUILD)/$(TOP)/5_groute.odb $(LATE_TCL)))
 $(eval $(call stage,top,$(TOP),6_final,flow/common/final.tcl,$(BUILD)/$(TOP)/5_route.odb $(LATE_TCL)))
 $(eval $(call stream,$(TOP),$(SRAM_LEFS) $(BUILD)/$(TILE)/views/$(TILE).lef,$(SRAM_GDS) $(BUILD)/$(TILE)/6_final.gds))
 
-# tile views for the top, each in a session of its own
-TILE_VIEWS := $(addprefix $(BUILD)/$(TILE)/views/$(TILE),.lef _slow.lib _typ.lib _fast.lib)
+# tile views for the top, each in a session of its own. The top's stages
+# hash the views themselves, so a view rebuilt from a new tile reruns them.
 
 $(BUILD)/$(TILE)/stamps/views.sha: FORCE $(BUILD)/$(TILE)/$(ABSTRACT_SOURCE).odb flow/tile/abstract.tcl flow/tile/settings.tcl flow/common/open.tcl
 	$(stamp)
@@ -128,6 +129,8 @@ $(BUILD)/$(TILE)/views/$(TILE).lef: $(BUILD)/$(TILE)/stamps/views.sha
 	    2>&1 | tee $(BUILD)/$(TILE)/logs/views_$$view.log > /dev/null || exit 1; \
 	done
 	@test -f $(BUILD)/$(TILE)/views/$(TILE)_fast.lib
+
+$(filter %.lib,$(TILE_VIEWS)): $(BUILD)/$(TILE)/views/$(TILE).lef
 
 # layout pictures from the placed and the final databases
 runs/%_place.png: $(BUILD)/%/3_place.odb flow/common/picture.tcl flow/common/picture.py

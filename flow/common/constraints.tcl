@@ -6,6 +6,17 @@ if {[info exists clock_wire_layer]} {
   set_wire_rc -clock -layer $clock_wire_layer
 }
 
+# A session that read the constraints before the tree still holds the
+# planned latency of the hardened blocks' clock pins, and a pin's latency
+# overrides the propagated one. It is removed once the tree exists.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst findITerm clk] ne "NULL"} {
+      unset_clock_latency [get_pins [$inst getName]/clk]
+    }
+  }
+}
+
 # the kit's cells that repair must not pick
 set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 */sg13g2_dfrbp_2}]
 

@@ -136,64 +136,74 @@ foreach clock [all_clocks] {
   }
 }
 
-# Each SRAM clock pin joins the nearest leaf net of its own clock that still
-# has room under the fanout limit. Leaves are the nets below the old net,
-# reached through tree buffers, that drive flops.
-proc leaf_nets {root} {
-  set leaves {}
+# Each SRAM gets a clock buffer of its own beside its clock pins. Until
+# arrivals can be read, the buffer hangs on the nearest tree net with room
+# under the fanout limit.
+# Only nets below the root through buffers qualify, never a gated branch.
+proc tree_nets {root} {
+  set found {}
   set pending [list $root]
   while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
-    set registers 0
+    set loads 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
-      set cell [[[$iterm getInst] getMaster] getName]
-      if {[string match sg13g2_buf_* $cell]} {
-        set output [[$iterm getInst] findITerm X]
-        if {[$output getNet] ne "NULL"} {
-          lappend pending [$output getNet]
-        }
-      } elseif {[string match sg13g2_sdf* $cell]} {
-        incr registers
+      incr loads
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [[$inst findITerm X] getNet] ne "NULL"} {
+        lappend pending [[$inst findITerm X] getNet]
       }
     }
-    if {$registers} {
-      lappend leaves $net
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [regexp {^(clkbuf|clkclone|clksplit)_} [[$driver getInst] getName]]} {
+      lassign [[$driver getInst] getLocation] x y
+      lappend found [list $net $x $y $loads]
     }
   }
-  return $leaves
+  return $found
 }
 
-proc net_driver_location {net} {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    return {}
-  }
-  return [[$driver getInst] getLocation]
-}
-
+set sram_buffers {}
 foreach entry $sram_clocks {
   lassign $entry iterm root
-  lassign [[$iterm getInst] getLocation] x y
-  set best ""
-  set best_distance 0
-  foreach net [leaf_nets $root] {
-    if {[llength [$net getITerms]] >= 9} continue
-    set location [net_driver_location $net]
-    if {![llength $location]} continue
-    set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+  if {![info exists candidates]} {
+    set sram_root $root
+    set candidates [tree_nets $root]
+  }
+  set inst [$iterm getInst]
+  set name [string map {/ _} [$inst getName]]_clock
+  set buffer [$block findInst $name]
+  if {$buffer eq "NULL"} {
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best -1
+    set best_distance 0
+    for {set index 0} {$index < [llength $candidates]} {incr index} {
+      lassign [lindex $candidates $index] net net_x net_y loads
+      if {$loads >= 8} continue
+      set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
     }
+    if {$best < 0} {
+      puts "Error: no tree net has room for the clock buffer of [$inst getName]"
+      exit 1
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] $name]
+    set buffered [odb::dbNet_create $block $name]
+    $buffered setSigType CLOCK
+    [$buffer findITerm A] connect [lindex $candidates $best 0]
+    [$buffer findITerm X] connect $buffered
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lset candidates $best 3 [expr {[lindex $candidates $best 3] + 1}]
+    lappend sram_buffers $buffer
   }
-  if {$best eq ""} {
-    puts "Error: no leaf of [$root getName] has room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    exit 1
-  }
-  $iterm connect $best
-  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName], [format %.0f [ord::dbu_to_microns $best_distance]] um from its buffer"
+  $iterm connect [[$buffer findITerm X] getNet]
 }
 
 # Port budgets count from the mean register arrival, so the constraints are
@@ -223,23 +233,7 @@ if {!$scaled} {
 }
 estimate_parasitics -placement
 
-# Every other clock is balanced to the mean register arrival of clk. Its
-# tree is shorter, so buffers go in at its port one at a time until the two
-# means are within one buffer of each other.
-foreach clock [all_clocks] {
-  set name [get_name $clock]
-  if {$name eq "clk"} continue
-  set port [$block findBTerm [get_name [lindex [get_property $clock sources] 0]]]
-  set location [list [ord::dbu_to_microns [[$port getBBox] xCenter]] [ord::dbu_to_microns [[$port getBBox] yCenter]]]
-  for {set count 0} {$count < 40} {incr count} {
-    set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival $name slow]}]
-    if {$gap < 0.15} break
-    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [[$port getNet] getName]] -location $location \
-      -buffer_name ${name}_balance_$count -net_name ${name}_balance_$count
-    estimate_parasitics -placement
-  }
-  puts "$name balanced to clk with $count buffers, [format %.3f $gap] ns apart"
-}
+source flow/common/clock_balance.tcl
 
 source flow/common/fence_members.tcl
 detailed_placement

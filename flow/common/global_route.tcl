@@ -26,6 +26,9 @@ if {!$scaled} {
 # Metal2 carries most pin access and Metal3 the rest, so both keep spare
 # tracks for the detailed router.
 set_routing_layers -signal [join $routing_layers -]
+if {[info exists clock_routing_layers]} {
+  set_routing_layers -clock [join $clock_routing_layers -]
+}
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

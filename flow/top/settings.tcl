@@ -55,7 +55,23 @@ set tree_sram_masters $sram_names
 set setup_margin 0.1
 set hold_margin 0.05
 
+# clock balance after the tree
+set sram_clock_buffer sg13g2_buf_8
+set sram_clock_lead 0.3
+set sram_buffer_delay 0.15
+set sram_wire_delay 0.0005
+set sram_reach 200
+set block_delay_buffer sg13g2_buf_8
+set block_tolerance 0.08
+set block_rounds 6
+# each cell with the smallest gap that it is first tried on
+set balance_cells {sg13g2_dlygate4sd3_1 0.6 sg13g2_buf_4 0.1}
+set balance_tolerance 0.1
+
 # routing
+# The tree was sized for Metal5 wires, so its nets stay on the two upper
+# layers.
+set clock_routing_layers {Metal4 Metal5}
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set diode_blocks {brookite_tile}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
