@@ -1,6 +1,7 @@
 # Each bank interface, with the cells of its bank's wrapper, is fenced into
 # the channel between its bank and its tile, so that none of its nets crosses
-# the tile. Fenced before global placement, the twelve small regions made the
+# the tile. The tile's pivot chain joins its I channel, where the pivot pins
+# are. Fenced before global placement, the twelve small regions made the
 # placer diverge (GPL-0307), and after it the legalizer could not move the
 # other cells out of the channels (DPL-0036, or hours with a wide search).
 # A second global placement from this result, with the channel rows taken
@@ -39,7 +40,12 @@ for {set tile 0} {$tile < 6} {incr tile} {
     set members {}
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] isBlock]} continue
-      if {![string match u_bank_interface_${side}_$tile/* [$inst getName]] && ![string match u_bank_${side}_$tile/* [$inst getName]]} continue
+      set name [$inst getName]
+      set member [expr {[string match u_bank_interface_${side}_$tile/* $name] || [string match u_bank_${side}_$tile/* $name]}]
+      if {$side eq "i" && [string match u_pivot_chain_$tile/* $name]} {
+        set member 1
+      }
+      if {!$member} continue
       lappend members $inst
       lassign [$inst getLocation] x y
       set inside_x [expr {min(max($x, $x0 + $margin), $x1 - $margin)}]

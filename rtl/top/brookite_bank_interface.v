@@ -4,6 +4,7 @@ module brookite_bank_interface #(
     input             clk,
     input             rst_n,
     input             stall,
+    input             freeze,
     input             scan_en,
 
     input             tile_read,
@@ -20,13 +21,15 @@ module brookite_bank_interface #(
     input             top_write_enable,
     input      [7:0]  top_write_address,
     input      [31:0] top_write_data,
+    input             top_select,
+    input      [31:0] top_chain_in,
+    output     [31:0] top_chain_out,
 
     input             axi_access,
     input             axi_q,
     input             axi_write,
-    input      [7:0]  axi_address,
-    input      [31:0] axi_write_data,
-    output reg [31:0] axi_read_data,
+    input      [31:0] axi_chain_in,
+    output     [31:0] axi_chain_out,
 
     output            a_enable,
     output            a_write,
@@ -52,21 +55,28 @@ module brookite_bank_interface #(
     assign a_enable = axi_bank | (write & ~stall);
     assign a_write = ~axi_bank | axi_write;
     assign a_read = axi_bank & ~axi_write;
-    assign a_address = axi_bank ? axi_address : (top_write ? top_write_address : tile_write_address);
-    assign a_write_data = axi_bank ? axi_write_data : (top_write ? top_write_data : tile_write_data);
+    // The top's port A word carries the AXI access in its frozen cycle and
+    // the prepare write otherwise, so one address and data bus serves both.
+    wire top_word = axi_bank | top_write;
+
+    assign a_address = top_word ? top_write_address : tile_write_address;
+    assign a_write_data = top_word ? top_write_data : tile_write_data;
 
     // read data registers beside the bank, frozen with the tile
     reg read_issued;
     reg axi_pending;
+    reg axi_valid;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             read_issued <= 1'b0;
             axi_pending <= 1'b0;
+            axi_valid <= 1'b0;
         end else begin
             if (~stall)
                 read_issued <= read;
             axi_pending <= axi_bank & ~axi_write;
+            axi_valid <= axi_pending;
         end
 
     wire read_clk;
@@ -89,7 +99,24 @@ module brookite_bank_interface #(
     always @(posedge read_clk)
         read_data <= b_read_data;
 
+    reg [31:0] axi_read_data;
+
     always @(posedge axi_clk)
         axi_read_data <= a_read_data;
+
+    // The top reads one tile at a time and AXI one bank word, so each word
+    // joins a chain along its channel, and only one word per channel leaves
+    // the array. A top read's data follows it by two unfrozen cycles.
+    reg top_select_1;
+    reg top_select_2;
+
+    always @(posedge clk)
+        if (~freeze) begin
+            top_select_1 <= top_select;
+            top_select_2 <= top_select_1;
+        end
+
+    assign top_chain_out = top_chain_in | (read_data & {32{top_select_2}});
+    assign axi_chain_out = axi_chain_in | (axi_read_data & {32{axi_valid}});
 
 endmodule

@@ -1,6 +1,4 @@
 module brookite_bank_select (
-    input              clk,
-    input              freeze,
     input              bank_prepare,
 
     input              prepare_read_valid,
@@ -11,9 +9,10 @@ module brookite_bank_select (
     input      [7:0]   backsub_read_address,
 
     output     [5:0]   read_enable,
+    output     [5:0]   read_select,
     output     [7:0]   read_address,
-    input      [191:0] tile_read_data_i,
-    input      [191:0] tile_read_data_q,
+    input      [63:0]  row_read_data_i,
+    input      [63:0]  row_read_data_q,
     output     [31:0]  read_data_i,
     output     [31:0]  read_data_q,
 
@@ -35,19 +34,17 @@ module brookite_bank_select (
         end
     endgenerate
 
-    // read data follows its request by two unfrozen cycles
-    reg [2:0] select_1;
-    reg [2:0] select_2;
+    // a tile number past the array reads tile 0
+    wire [2:0] select = (read_tile < 3'd6) ? read_tile : 3'd0;
 
-    always @(posedge clk)
-        if (~freeze) begin
-            select_1 <= read_tile;
-            select_2 <= select_1;
+    generate
+        for (t = 0; t < 6; t = t + 1) begin : g_select
+            assign read_select[t] = (select == t);
         end
+    endgenerate
 
-    wire [2:0] select = (select_2 < 3'd6) ? select_2 : 3'd0;
-
-    assign read_data_i = tile_read_data_i[32*select +: 32];
-    assign read_data_q = tile_read_data_q[32*select +: 32];
+    // each row's chain carries the selected tile's word or zero
+    assign read_data_i = row_read_data_i[31:0] | row_read_data_i[63:32];
+    assign read_data_q = row_read_data_q[31:0] | row_read_data_q[63:32];
 
 endmodule

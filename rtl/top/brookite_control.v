@@ -35,7 +35,7 @@ module brookite_control (
     output reg [2:0]   bank_tile,
     output reg [7:0]   bank_word,
     output reg [31:0]  bank_write_data,
-    input      [383:0] bank_axi_read_data,
+    input      [127:0] bank_axi_read_data,
 
     input              stall,
     input              fold_done,
@@ -138,11 +138,12 @@ module brookite_control (
             bank_write_data <= write_payload;
         end
 
-    wire [3:0] bank_slot = {bank_tile, bank_q};
+    // each channel's chain carries the accessed word or zero
+    wire [31:0] bank_read_word = bank_axi_read_data[31:0] | bank_axi_read_data[63:32] | bank_axi_read_data[95:64] | bank_axi_read_data[127:96];
 
     always @(posedge clk)
         if (bank_finish)
-            bank_read_data <= (bank_tile < 3'd6) ? bank_axi_read_data[32*bank_slot +: 32] : 32'd0;
+            bank_read_data <= (bank_tile < 3'd6) ? bank_read_word : 32'd0;
 
     // sticky status
     reg fold_done_flag;

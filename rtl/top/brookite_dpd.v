@@ -168,7 +168,7 @@ module brookite_dpd #(
     wire [2:0]   bank_tile;
     wire [7:0]   bank_word;
     wire [31:0]  bank_write_data;
-    wire [383:0] bank_axi_read_data;
+    wire [127:0] bank_axi_read_data;
     wire         count_stall;
     wire         singular;
     wire         coef_saturated;
@@ -357,6 +357,8 @@ module brookite_dpd #(
     wire         boundary_start;
     wire [5:0]   pv_valid;
     wire [287:0] pv_data;
+    wire [5:0]   pivot_chain_valid;
+    wire [287:0] pivot_chain_data;
     wire         pivot_valid;
     wire [47:0]  pivot_data;
     wire         rotation_valid;
@@ -380,8 +382,8 @@ module brookite_dpd #(
         .bank_backsub(bank_backsub),
         .ctl_solve(ctl_solve),
         .boundary_start(boundary_start),
-        .pv_valid(pv_valid),
-        .pv_data(pv_data),
+        .pv_valid({pivot_chain_valid[3], pivot_chain_valid[0]}),
+        .pv_data({pivot_chain_data[144 +: 48], pivot_chain_data[0 +: 48]}),
         .pivot_valid(pivot_valid),
         .pivot_data(pivot_data),
         .rotation_valid(rotation_valid),
@@ -494,12 +496,15 @@ module brookite_dpd #(
     wire [5:0]   top_read_enable;
     wire [7:0]   top_read_address;
     wire [5:0]   top_write_enable;
+    wire [5:0]   top_read_select;
     wire [191:0] tile_read_data_i;
     wire [191:0] tile_read_data_q;
+    wire [191:0] top_chain_i;
+    wire [191:0] top_chain_q;
+    wire [191:0] axi_chain_i;
+    wire [191:0] axi_chain_q;
 
     brookite_bank_select u_bank_select (
-        .clk(clk),
-        .freeze(loop_stall),
         .bank_prepare(bank_prepare),
         .prepare_read_valid(prepare_read_valid),
         .prepare_read_tile(prepare_read_tile),
@@ -508,9 +513,10 @@ module brookite_dpd #(
         .backsub_read_tile(backsub_read_tile),
         .backsub_read_address(backsub_read_address),
         .read_enable(top_read_enable),
+        .read_select(top_read_select),
         .read_address(top_read_address),
-        .tile_read_data_i(tile_read_data_i),
-        .tile_read_data_q(tile_read_data_q),
+        .row_read_data_i({top_chain_i[96 +: 32], top_chain_i[0 +: 32]}),
+        .row_read_data_q({top_chain_q[96 +: 32], top_chain_q[0 +: 32]}),
         .read_data_i(top_read_data_i),
         .read_data_q(top_read_data_q),
         .write_valid(prepare_write_valid),
@@ -519,6 +525,14 @@ module brookite_dpd #(
     );
 
     wire top_read = bank_prepare | bank_backsub;
+
+    // AXI bank word or prepare write, on one bus to every bank
+    wire [7:0]  top_word_address = bank_access ? bank_word : prepare_write_address;
+    wire [31:0] top_word_data_i = bank_access ? bank_write_data : prepare_write_data_i;
+    wire [31:0] top_word_data_q = bank_access ? bank_write_data : prepare_write_data_q;
+
+    // one AXI read chain per channel, westmost tile last
+    assign bank_axi_read_data = {axi_chain_q[96 +: 32], axi_chain_i[96 +: 32], axi_chain_q[0 +: 32], axi_chain_i[0 +: 32]};
 
     // column tile 0
     wire        bki_rd_en_0;
@@ -583,10 +597,20 @@ module brookite_dpd #(
         .scan_out()
     );
 
+    brookite_pivot_chain u_pivot_chain_0 (
+        .pv_valid(pv_valid[0]),
+        .pv_data(pv_data[0 +: 48]),
+        .chain_valid_in(pivot_chain_valid[1]),
+        .chain_data_in(pivot_chain_data[48 +: 48]),
+        .chain_valid_out(pivot_chain_valid[0]),
+        .chain_data_out(pivot_chain_data[0 +: 48])
+    );
+
     brookite_bank_interface #(.Q_BANK(0)) u_bank_interface_i_0 (
         .clk(clk),
         .rst_n(core_rst_n[3]),
         .stall(tile_stall[0]),
+        .freeze(loop_stall),
         .scan_en(scan_en),
         .tile_read(bki_rd_en_0),
         .tile_read_address(bki_rd_addr_0),
@@ -599,14 +623,16 @@ module brookite_dpd #(
         .top_read_enable(top_read_enable[0]),
         .top_read_address(top_read_address),
         .top_write_enable(top_write_enable[0]),
-        .top_write_address(prepare_write_address),
-        .top_write_data(prepare_write_data_i),
+        .top_write_address(top_word_address),
+        .top_write_data(top_word_data_i),
+        .top_select(top_read_select[0]),
+        .top_chain_in(top_chain_i[32 +: 32]),
+        .top_chain_out(top_chain_i[0 +: 32]),
         .axi_access(bank_access & (bank_tile == 3'd0)),
         .axi_q(bank_q),
         .axi_write(bank_write),
-        .axi_address(bank_word),
-        .axi_write_data(bank_write_data),
-        .axi_read_data(bank_axi_read_data[0 +: 32]),
+        .axi_chain_in(axi_chain_i[32 +: 32]),
+        .axi_chain_out(axi_chain_i[0 +: 32]),
         .a_enable(bank_i_a_enable_0),
         .a_write(bank_i_a_write_0),
         .a_read(bank_i_a_read_0),
@@ -622,6 +648,7 @@ module brookite_dpd #(
         .clk(clk),
         .rst_n(core_rst_n[3]),
         .stall(tile_stall[0]),
+        .freeze(loop_stall),
         .scan_en(scan_en),
         .tile_read(bkq_rd_en_0),
         .tile_read_address(bkq_rd_addr_0),
@@ -634,14 +661,16 @@ module brookite_dpd #(
         .top_read_enable(top_read_enable[0]),
         .top_read_address(top_read_address),
         .top_write_enable(top_write_enable[0]),
-        .top_write_address(prepare_write_address),
-        .top_write_data(prepare_write_data_q),
+        .top_write_address(top_word_address),
+        .top_write_data(top_word_data_q),
+        .top_select(top_read_select[0]),
+        .top_chain_in(top_chain_q[32 +: 32]),
+        .top_chain_out(top_chain_q[0 +: 32]),
         .axi_access(bank_access & (bank_tile == 3'd0)),
         .axi_q(bank_q),
         .axi_write(bank_write),
-        .axi_address(bank_word),
-        .axi_write_data(bank_write_data),
-        .axi_read_data(bank_axi_read_data[32 +: 32]),
+        .axi_chain_in(axi_chain_q[32 +: 32]),
+        .axi_chain_out(axi_chain_q[0 +: 32]),
         .a_enable(bank_q_a_enable_0),
         .a_write(bank_q_a_write_0),
         .a_read(bank_q_a_read_0),
@@ -742,10 +771,20 @@ module brookite_dpd #(
         .scan_out()
     );
 
+    brookite_pivot_chain u_pivot_chain_1 (
+        .pv_valid(pv_valid[1]),
+        .pv_data(pv_data[48 +: 48]),
+        .chain_valid_in(pivot_chain_valid[2]),
+        .chain_data_in(pivot_chain_data[96 +: 48]),
+        .chain_valid_out(pivot_chain_valid[1]),
+        .chain_data_out(pivot_chain_data[48 +: 48])
+    );
+
     brookite_bank_interface #(.Q_BANK(0)) u_bank_interface_i_1 (
         .clk(clk),
         .rst_n(core_rst_n[4]),
         .stall(tile_stall[1]),
+        .freeze(loop_stall),
         .scan_en(scan_en),
         .tile_read(bki_rd_en_1),
         .tile_read_address(bki_rd_addr_1),
@@ -758,14 +797,16 @@ module brookite_dpd #(
         .top_read_enable(top_read_enable[1]),
         .top_read_address(top_read_address),
         .top_write_enable(top_write_enable[1]),
-        .top_write_address(prepare_write_address),
-        .top_write_data(prepare_write_data_i),
+        .top_write_address(top_word_address),
+        .top_write_data(top_word_data_i),
+        .top_select(top_read_select[1]),
+        .top_chain_in(top_chain_i[64 +: 32]),
+        .top_chain_out(top_chain_i[32 +: 32]),
         .axi_access(bank_access & (bank_tile == 3'd1)),
         .axi_q(bank_q),
         .axi_write(bank_write),
-        .axi_address(bank_word),
-        .axi_write_data(bank_write_data),
-        .axi_read_data(bank_axi_read_data[64 +: 32]),
+        .axi_chain_in(axi_chain_i[64 +: 32]),
+        .axi_chain_out(axi_chain_i[32 +: 32]),
         .a_enable(bank_i_a_enable_1),
         .a_write(bank_i_a_write_1),
         .a_read(bank_i_a_read_1),
@@ -781,6 +822,7 @@ module brookite_dpd #(
         .clk(clk),
         .rst_n(core_rst_n[4]),
         .stall(tile_stall[1]),
+        .freeze(loop_stall),
         .scan_en(scan_en),
         .tile_read(bkq_rd_en_1),
         .tile_read_address(bkq_rd_addr_1),
@@ -793,14 +835,16 @@ module brookite_dpd #(
         .top_read_enable(top_read_enable[1]),
         .top_read_address(top_read_address),
         .top_write_enable(top_write_enable[1]),
-        .top_write_address(prepare_write_address),
-        .top_write_data(prepare_write_data_q),
+        .top_write_address(top_word_address),
+        .top_write_data(top_word_data_q),
+        .top_select(top_read_select[1]),
+        .top_chain_in(top_chain_q[64 +: 32]),
+        .top_chain_out(top_chain_q[32 +: 32]),
         .axi_access(bank_access & (bank_tile == 3'd1)),
         .axi_q(bank_q),
         .axi_write(bank_write),
-        .axi_address(bank_word),
-        .axi_write_data(bank_write_data),
-        .axi_read_data(bank_axi_read_data[96 +: 32]),
+        .axi_chain_in(axi_chain_q[64 +: 32]),
+        .axi_chain_out(axi_chain_q[32 +: 32]),
         .a_enable(bank_q_a_enable_1),
         .a_write(bank_q_a_write_1),
         .a_read(bank_q_a_read_1),
@@ -901,10 +945,20 @@ module brookite_dpd #(
         .scan_out()
     );
 
+    brookite_pivot_chain u_pivot_chain_2 (
+        .pv_valid(pv_valid[2]),
+        .pv_data(pv_data[96 +: 48]),
+        .chain_valid_in(1'b0),
+        .chain_data_in(48'd0),
+        .chain_valid_out(pivot_chain_valid[2]),
+        .chain_data_out(pivot_chain_data[96 +: 48])
+    );
+
     brookite_bank_interface #(.Q_BANK(0)) u_bank_interface_i_2 (
         .clk(clk),
         .rst_n(core_rst_n[5]),
         .stall(tile_stall[2]),
+        .freeze(loop_stall),
         .scan_en(scan_en),
         .tile_read(bki_rd_en_2),
         .tile_read_address(bki_rd_addr_2),
@@ -917,14 +971,16 @@ module brookite_dpd #(
         .top_read_enable(top_read_enable[2]),
         .top_read_address(top_read_address),
         .top_write_enable(top_write_enable[2]),
-        .top_write_address(prepare_write_address),
-        .top_write_data(prepare_write_data_i),
+        .top_write_address(top_word_address),
+        .top_write_data(top_word_data_i),
+        .top_select(top_read_select[2]),
+        .top_chain_in(32'd0),
+        .top_chain_out(top_chain_i[64 +: 32]),
         .axi_access(bank_access & (bank_tile == 3'd2)),
         .axi_q(bank_q),
         .axi_write(bank_write),
-        .axi_address(bank_word),
-        .axi_write_data(bank_write_data),
-        .axi_read_data(bank_axi_read_data[128 +: 32]),
+        .axi_chain_in(32'd0),
+        .axi_chain_out(axi_chain_i[64 +: 32]),
         .a_enable(bank_i_a_enable_2),
         .a_write(bank_i_a_write_2),
         .a_read(bank_i_a_read_2),
@@ -940,6 +996,7 @@ module brookite_dpd #(
         .clk(clk),
         .rst_n(core_rst_n[5]),
         .stall(tile_stall[2]),
+        .freeze(loop_stall),
         .scan_en(scan_en),
         .tile_read(bkq_rd_en_2),
         .tile_read_address(bkq_rd_addr_2),
@@ -952,14 +1009,16 @@ module brookite_dpd #(
         .top_read_enable(top_read_enable[2]),
         .top_read_address(top_read_address),
         .top_write_enable(top_write_enable[2]),
-        .top_write_address(prepare_write_address),
-        .top_write_data(prepare_write_data_q),
+        .top_write_address(top_word_address),
+        .top_write_data(top_word_data_q),
+        .top_select(top_read_select[2]),
+        .top_chain_in(32'd0),
+        .top_chain_out(top_chain_q[64 +: 32]),
         .axi_access(bank_access & (bank_tile == 3'd2)),
         .axi_q(bank_q),
         .axi_write(bank_write),
-        .axi_address(bank_word),
-        .axi_write_data(bank_write_data),
-        .axi_read_data(bank_axi_read_data[160 +: 32]),
+        .axi_chain_in(32'd0),
+        .axi_chain_out(axi_chain_q[64 +: 32]),
         .a_enable(bank_q_a_enable_2),
         .a_write(bank_q_a_write_2),
         .a_read(bank_q_a_read_2),
@@ -1060,10 +1119,20 @@ module brookite_dpd #(
         .scan_out()
     );
 
+    brookite_pivot_chain u_pivot_chain_3 (
+        .pv_valid(pv_valid[3]),
+        .pv_data(pv_data[144 +: 48]),
+        .chain_valid_in(pivot_chain_valid[4]),
+        .chain_data_in(pivot_chain_data[192 +: 48]),
+        .chain_valid_out(pivot_chain_valid[3]),
+        .chain_data_out(pivot_chain_data[144 +: 48])
+    );
+
     brookite_bank_interface #(.Q_BANK(0)) u_bank_interface_i_3 (
         .clk(clk),
         .rst_n(core_rst_n[6]),
         .stall(tile_stall[3]),
+        .freeze(loop_stall),
         .scan_en(scan_en),
         .tile_read(bki_rd_en_3),
         .tile_read_address(bki_rd_addr_3),
@@ -1076,14 +1145,16 @@ module brookite_dpd #(
         .top_read_enable(top_read_enable[3]),
         .top_read_address(top_read_address),
         .top_write_enable(top_write_enable[3]),
-        .top_write_address(prepare_write_address),
-        .top_write_data(prepare_write_data_i),
+        .top_write_address(top_word_address),
+        .top_write_data(top_word_data_i),
+        .top_select(top_read_select[3]),
+        .top_chain_in(top_chain_i[128 +: 32]),
+        .top_chain_out(top_chain_i[96 +: 32]),
         .axi_access(bank_access & (bank_tile == 3'd3)),
         .axi_q(bank_q),
         .axi_write(bank_write),
-        .axi_address(bank_word),
-        .axi_write_data(bank_write_data),
-        .axi_read_data(bank_axi_read_data[192 +: 32]),
+        .axi_chain_in(axi_chain_i[128 +: 32]),
+        .axi_chain_out(axi_chain_i[96 +: 32]),
         .a_enable(bank_i_a_enable_3),
         .a_write(bank_i_a_write_3),
         .a_read(bank_i_a_read_3),
@@ -1099,6 +1170,7 @@ module brookite_dpd #(
         .clk(clk),
         .rst_n(core_rst_n[6]),
         .stall(tile_stall[3]),
+        .freeze(loop_stall),
         .scan_en(scan_en),
         .tile_read(bkq_rd_en_3),
         .tile_read_address(bkq_rd_addr_3),
@@ -1111,14 +1183,16 @@ module brookite_dpd #(
         .top_read_enable(top_read_enable[3]),
         .top_read_address(top_read_address),
         .top_write_enable(top_write_enable[3]),
-        .top_write_address(prepare_write_address),
-        .top_write_data(prepare_write_data_q),
+        .top_write_address(top_word_address),
+        .top_write_data(top_word_data_q),
+        .top_select(top_read_select[3]),
+        .top_chain_in(top_chain_q[128 +: 32]),
+        .top_chain_out(top_chain_q[96 +: 32]),
         .axi_access(bank_access & (bank_tile == 3'd3)),
         .axi_q(bank_q),
         .axi_write(bank_write),
-        .axi_address(bank_word),
-        .axi_write_data(bank_write_data),
-        .axi_read_data(bank_axi_read_data[224 +: 32]),
+        .axi_chain_in(axi_chain_q[128 +: 32]),
+        .axi_chain_out(axi_chain_q[96 +: 32]),
         .a_enable(bank_q_a_enable_3),
         .a_write(bank_q_a_write_3),
         .a_read(bank_q_a_read_3),
@@ -1219,10 +1293,20 @@ module brookite_dpd #(
         .scan_out()
     );
 
+    brookite_pivot_chain u_pivot_chain_4 (
+        .pv_valid(pv_valid[4]),
+        .pv_data(pv_data[192 +: 48]),
+        .chain_valid_in(pivot_chain_valid[5]),
+        .chain_data_in(pivot_chain_data[240 +: 48]),
+        .chain_valid_out(pivot_chain_valid[4]),
+        .chain_data_out(pivot_chain_data[192 +: 48])
+    );
+
     brookite_bank_interface #(.Q_BANK(0)) u_bank_interface_i_4 (
         .clk(clk),
         .rst_n(core_rst_n[7]),
         .stall(tile_stall[4]),
+        .freeze(loop_stall),
         .scan_en(scan_en),
         .tile_read(bki_rd_en_4),
         .tile_read_address(bki_rd_addr_4),
@@ -1235,14 +1319,16 @@ module brookite_dpd #(
         .top_read_enable(top_read_enable[4]),
         .top_read_address(top_read_address),
         .top_write_enable(top_write_enable[4]),
-        .top_write_address(prepare_write_address),
-        .top_write_data(prepare_write_data_i),
+        .top_write_address(top_word_address),
+        .top_write_data(top_word_data_i),
+        .top_select(top_read_select[4]),
+        .top_chain_in(top_chain_i[160 +: 32]),
+        .top_chain_out(top_chain_i[128 +: 32]),
         .axi_access(bank_access & (bank_tile == 3'd4)),
         .axi_q(bank_q),
         .axi_write(bank_write),
-        .axi_address(bank_word),
-        .axi_write_data(bank_write_data),
-        .axi_read_data(bank_axi_read_data[256 +: 32]),
+        .axi_chain_in(axi_chain_i[160 +: 32]),
+        .axi_chain_out(axi_chain_i[128 +: 32]),
         .a_enable(bank_i_a_enable_4),
         .a_write(bank_i_a_write_4),
         .a_read(bank_i_a_read_4),
@@ -1258,6 +1344,7 @@ module brookite_dpd #(
         .clk(clk),
         .rst_n(core_rst_n[7]),
         .stall(tile_stall[4]),
+        .freeze(loop_stall),
         .scan_en(scan_en),
         .tile_read(bkq_rd_en_4),
         .tile_read_address(bkq_rd_addr_4),
@@ -1270,14 +1357,16 @@ module brookite_dpd #(
         .top_read_enable(top_read_enable[4]),
         .top_read_address(top_read_address),
         .top_write_enable(top_write_enable[4]),
-        .top_write_address(prepare_write_address),
-        .top_write_data(prepare_write_data_q),
+        .top_write_address(top_word_address),
+        .top_write_data(top_word_data_q),
+        .top_select(top_read_select[4]),
+        .top_chain_in(top_chain_q[160 +: 32]),
+        .top_chain_out(top_chain_q[128 +: 32]),
         .axi_access(bank_access & (bank_tile == 3'd4)),
         .axi_q(bank_q),
         .axi_write(bank_write),
-        .axi_address(bank_word),
-        .axi_write_data(bank_write_data),
-        .axi_read_data(bank_axi_read_data[288 +: 32]),
+        .axi_chain_in(axi_chain_q[160 +: 32]),
+        .axi_chain_out(axi_chain_q[128 +: 32]),
         .a_enable(bank_q_a_enable_4),
         .a_write(bank_q_a_write_4),
         .a_read(bank_q_a_read_4),
@@ -1378,10 +1467,20 @@ module brookite_dpd #(
         .scan_out()
     );
 
+    brookite_pivot_chain u_pivot_chain_5 (
+        .pv_valid(pv_valid[5]),
+        .pv_data(pv_data[240 +: 48]),
+        .chain_valid_in(1'b0),
+        .chain_data_in(48'd0),
+        .chain_valid_out(pivot_chain_valid[5]),
+        .chain_data_out(pivot_chain_data[240 +: 48])
+    );
+
     brookite_bank_interface #(.Q_BANK(0)) u_bank_interface_i_5 (
         .clk(clk),
         .rst_n(core_rst_n[8]),
         .stall(tile_stall[5]),
+        .freeze(loop_stall),
         .scan_en(scan_en),
         .tile_read(bki_rd_en_5),
         .tile_read_address(bki_rd_addr_5),
@@ -1394,14 +1493,16 @@ module brookite_dpd #(
         .top_read_enable(top_read_enable[5]),
         .top_read_address(top_read_address),
         .top_write_enable(top_write_enable[5]),
-        .top_write_address(prepare_write_address),
-        .top_write_data(prepare_write_data_i),
+        .top_write_address(top_word_address),
+        .top_write_data(top_word_data_i),
+        .top_select(top_read_select[5]),
+        .top_chain_in(32'd0),
+        .top_chain_out(top_chain_i[160 +: 32]),
         .axi_access(bank_access & (bank_tile == 3'd5)),
         .axi_q(bank_q),
         .axi_write(bank_write),
-        .axi_address(bank_word),
-        .axi_write_data(bank_write_data),
-        .axi_read_data(bank_axi_read_data[320 +: 32]),
+        .axi_chain_in(32'd0),
+        .axi_chain_out(axi_chain_i[160 +: 32]),
         .a_enable(bank_i_a_enable_5),
         .a_write(bank_i_a_write_5),
         .a_read(bank_i_a_read_5),
@@ -1417,6 +1518,7 @@ module brookite_dpd #(
         .clk(clk),
         .rst_n(core_rst_n[8]),
         .stall(tile_stall[5]),
+        .freeze(loop_stall),
         .scan_en(scan_en),
         .tile_read(bkq_rd_en_5),
         .tile_read_address(bkq_rd_addr_5),
@@ -1429,14 +1531,16 @@ module brookite_dpd #(
         .top_read_enable(top_read_enable[5]),
         .top_read_address(top_read_address),
         .top_write_enable(top_write_enable[5]),
-        .top_write_address(prepare_write_address),
-        .top_write_data(prepare_write_data_q),
+        .top_write_address(top_word_address),
+        .top_write_data(top_word_data_q),
+        .top_select(top_read_select[5]),
+        .top_chain_in(32'd0),
+        .top_chain_out(top_chain_q[160 +: 32]),
         .axi_access(bank_access & (bank_tile == 3'd5)),
         .axi_q(bank_q),
         .axi_write(bank_write),
-        .axi_address(bank_word),
-        .axi_write_data(bank_write_data),
-        .axi_read_data(bank_axi_read_data[352 +: 32]),
+        .axi_chain_in(32'd0),
+        .axi_chain_out(axi_chain_q[160 +: 32]),
         .a_enable(bank_q_a_enable_5),
         .a_write(bank_q_a_write_5),
         .a_read(bank_q_a_read_5),

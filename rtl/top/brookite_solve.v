@@ -17,8 +17,8 @@ module brookite_solve #(
 
     output reg         ctl_solve,
     output reg         boundary_start,
-    input      [5:0]   pv_valid,
-    input      [287:0] pv_data,
+    input      [1:0]   pv_valid,
+    input      [95:0]  pv_data,
     output reg         pivot_valid,
     output reg [47:0]  pivot_data,
     input              rotation_valid,
@@ -124,15 +124,8 @@ module brookite_solve #(
         else if (coef_taken)
             coef_count <= coef_count + 5'd1;
 
-    // pivot input register
-    reg [47:0] pivot_merge;
-    integer t;
-
-    always @(*) begin
-        pivot_merge = 48'd0;
-        for (t = 0; t < 6; t = t + 1)
-            pivot_merge = pivot_merge | (pv_data[48*t +: 48] & {48{pv_valid[t]}});
-    end
+    // pivot input register, fed by one chain per row of tiles
+    wire [47:0] pivot_merge = pv_data[47:0] | pv_data[95:48];
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n)
