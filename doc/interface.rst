@@ -279,6 +279,12 @@ at any time. The word address is ``{region, local column[1:0], row[4:0]}``:
 region 0 holds the accumulated matrix, region 1 the working copy of the last
 solve. Words of region 1 hold 24-bit values sign-extended to 32 bits.
 
+A region 0 word read while a fold is busy, or after a core reset that ends a
+fold, holds its value as of some whole number of folded samples. The order in
+which a tile visits its entries within a sample is free, so two words read in
+the same cycle need not be as of the same sample, and a fold ended by a reset
+leaves each word with or without the sample in progress.
+
 Resets
 ------
 

@@ -22,7 +22,7 @@ tile-route-3c,brookite_tile,detailed route,-0.192,-5.284,0.029,0,,498891,28532,e
 tile-route-3d,brookite_tile,final,-0.272,-9.470,0.049,0,0,499274,28564,electrical and sizing repair on the extraction; 218 nets routed again
 top-cts-1,brookite_dpd,clock tree,-6.208,-2051.288,-8.541,,,1551218,103757,stock tree 5.54 to 8.36 ns at the slow corner against 5.1; stopped in its first repair
 top-cts-2a,brookite_dpd,clock tree,-2.924,-649.904,-5.135,,,1527066,103224,tree before repair: buf_8 and buf_16 600 um apart on Metal5 estimates; 3.25 to 4.74 ns
-top-cts-2b,brookite_dpd,clock tree,-3.348,-255.350,-3.331,,,1611352,108099,after setup and hold repair; clock imbalance between tile pins, SRAM leaves and cfg_clk
+top-cts-2b,brookite_dpd,clock tree,-3.348,-255.350,-3.331,,,1611352,108099,"after setup and hold repair; clock imbalance between tile pins, SRAM leaves and cfg_clk"
 tile-route-4,brookite_tile,sign-off,-0.364,-10.1,0.046,0,0,499635,28540,rebuilt from the tree; whole run fails on setup and the mutant bar only
 top-cts-3a,brookite_dpd,clock tree,-3.287,-221.906,-3.277,,,1611106,108117,measured balance of SRAM and tile clock pins and cfg_clk; old tile views and a stale planned latency on the tile pins
 top-cts-3c,brookite_dpd,clock tree,-1.249,-6.509,0.040,,,1561213,105126,stale tile pin latency removed after the tree; views rebuilt from tile-route-4; 3.13 to 4.73 ns
