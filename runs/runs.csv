@@ -29,3 +29,4 @@ top-cts-3c,brookite_dpd,clock tree,-1.249,-6.509,0.040,,,1561213,105126,stale ti
 tile-route-5,brookite_tile,sign-off,0.291,0,0.046,0,0,506294,29117,control registers copied and rotation and fold selects registered; global route split into two sessions; rebuilt by make to the same database; whole run SIGNOFF PASS
 top-place-4,brookite_dpd,placement,-0.489,-1.978,-2.688,,,1407367,98533,bank interface per bank fenced in 90 um channels after global placement; tile views of tile-route-5
 top-cts-4,brookite_dpd,clock tree,-0.355,-0.635,0.040,,,1563830,104969,tree on top-place-4; register mean 3.537 ns; cfg_clk 3.442 ns
+top-place-5,brookite_dpd,placement,-0.410,-0.863,-2.686,2134,,1402330,97481,"read data, AXI reads and pivot returns merged along each channel; global route trial on the placement, 30 iterations"

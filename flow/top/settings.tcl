@@ -15,7 +15,7 @@ set scan_growth_per_flop 14.5
 set repair_growth 0.18
 set core_margin 30.24
 set tile_channel 30.0
-set bank_channel 90.0
+set bank_channel 110.0
 set bank_gap 20.0
 set capture_gap 20.0
 set edge_channel 60.0
