@@ -19,11 +19,11 @@ foreach region [[ord::get_db_block] getRegions] {
 puts "$joined new cells joined their fences"
 
 # At the top, a new cell over the tile array, where no rows lie, or in a bank
-# channel, goes to the channel that holds most of the pins that it connects
-# to, at its own x, and joins its fence. Placed by location alone, a repeater
-# on a net from a south channel to the west region landed in the north
-# channel above, and its net crossed the array twice. A cell with no pin in
-# any channel goes just west of the array.
+# channel, goes to the level of channels that holds most of the pins that it
+# connects to, in the channel of its own column, and joins its fence. Placed
+# by location alone, a repeater on a net from a south channel to the west
+# region landed in the north channel above, and its net crossed the array
+# twice.
 set channel_boxes {}
 foreach region [[ord::get_db_block] getRegions] {
   if {![string match bank_interface_* [$region getName]]} continue
@@ -43,8 +43,10 @@ proc channel_votes {inst boxes tolerance} {
       if {[[$other_inst getMaster] isBlock]} {
         lassign [$other getAvgXY] found x y
         if {!$found} continue
-      } else {
+      } elseif {[$other_inst getGroup] ne "NULL"} {
         lassign [$other_inst getLocation] x y
+      } else {
+        continue
       }
       set index 0
       foreach box $boxes {
@@ -72,39 +74,86 @@ if {[llength $channel_boxes]} {
   }
   set margin [ord::microns_to_dbu 14.0]
   set tolerance [ord::microns_to_dbu 5.0]
-  set west_x [expr {$array_x0 - [ord::microns_to_dbu 20.0]}]
-  set drawn 0
-  set evicted 0
+  set candidates {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
     lassign [$inst getLocation] x y
     if {$x < $array_x0 || $x >= $array_x1 || $y < $array_y0 || $y >= $array_y1} continue
-    set votes [channel_votes $inst $channel_boxes $tolerance]
-    set best -1
-    set best_votes 0
-    set best_distance 0
-    set index 0
-    foreach box $channel_boxes count $votes {
-      lassign $box - x0 y0 x1 y1
-      set distance [expr {abs($x - min(max($x, $x0), $x1)) + abs($y - min(max($y, $y0), $y1))}]
-      if {$count > $best_votes || ($count == $best_votes && $count > 0 && $distance < $best_distance)} {
-        set best $index
-        set best_votes $count
-        set best_distance $distance
-      }
-      incr index
-    }
-    if {$best < 0} {
-      $inst setLocation $west_x $y
-      incr evicted
-      continue
-    }
-    lassign [lindex $channel_boxes $best] group x0 y0 x1 y1
-    set inside_x [expr {min(max($x, $x0 + $margin), $x1 - $margin)}]
-    set inside_y [expr {min(max($y, $y0 + $margin), $y1 - $margin)}]
-    $inst setLocation $inside_x $inside_y
-    $group addInst $inst
-    incr drawn
+    lappend candidates $inst
   }
-  puts "$drawn new cells drawn into the channel of their pins, $evicted moved west of the array"
+
+  # A repeater chain over a tile has pins in a channel only at its ends, so
+  # each pass takes the cells that see a channel through cells already moved.
+  set drawn 0
+  for {set pass 0} {$pass < 20 && [llength $candidates]} {incr pass} {
+    set waiting {}
+    set moves {}
+    foreach inst $candidates {
+      lassign [$inst getLocation] x y
+      # votes add up over the channels of one level of the array, and the
+      # cell stays in the column that it lies over
+      set votes [channel_votes $inst $channel_boxes $tolerance]
+      set level_votes [dict create]
+      foreach box $channel_boxes count $votes {
+        dict incr level_votes [lindex $box 2] $count
+      }
+      set best_level ""
+      set best_votes 0
+      dict for {level count} $level_votes {
+        if {$count > $best_votes || ($count == $best_votes && $count > 0 && abs($y - $level) < abs($y - $best_level))} {
+          set best_level $level
+          set best_votes $count
+        }
+      }
+      if {$best_level eq ""} {
+        lappend waiting $inst
+        continue
+      }
+      set best -1
+      set best_distance 0
+      set index 0
+      foreach box $channel_boxes {
+        lassign $box - x0 y0 x1 y1
+        if {$y0 == $best_level} {
+          set distance [expr {abs($x - min(max($x, $x0), $x1 - 1))}]
+          if {$best < 0 || $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+          }
+        }
+        incr index
+      }
+      lappend moves $inst $best
+    }
+    if {![llength $moves]} break
+    foreach {inst best} $moves {
+      lassign [$inst getLocation] x y
+      lassign [lindex $channel_boxes $best] group x0 y0 x1 y1
+      $inst setLocation [expr {min(max($x, $x0 + $margin), $x1 - $margin)}] [expr {min(max($y, $y0 + $margin), $y1 - $margin)}]
+      $group addInst $inst
+      incr drawn
+    }
+    set candidates $waiting
+  }
+
+  # cells that see no channel at all go to the nearest one
+  set nearest 0
+  foreach inst $candidates {
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach box $channel_boxes {
+      lassign $box group x0 y0 x1 y1
+      if {$x < $x0 || $x >= $x1} continue
+      set distance [expr {$y < $y0 ? $y0 - $y : ($y >= $y1 ? $y - $y1 : 0)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $group [expr {min(max($y, $y0 + $margin), $y1 - $margin)}]]
+      }
+    }
+    if {$best eq ""} continue
+    lassign $best - group inside_y
+    $inst setLocation $x $inside_y
+    $group addInst $inst
+    incr nearest
+  }
+  puts "$drawn new cells drawn into the channel of their pins, $nearest into the nearest channel"
 }

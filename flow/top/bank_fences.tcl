@@ -1,7 +1,7 @@
 # Each bank interface, with the cells of its bank's wrapper, is fenced into
 # the channel between its bank and its tile, so that none of its nets crosses
-# the tile. The tile's pivot chain joins its I channel, where the pivot pins
-# are. Fenced before global placement, the twelve small regions made the
+# the tile. The tile's pivot chain and its reset and stall copies join its I
+# channel, where their pins are. Fenced before global placement, the twelve small regions made the
 # placer diverge (GPL-0307), and after it the legalizer could not move the
 # other cells out of the channels (DPL-0036, or hours with a wide search).
 # A second global placement from this result, with the channel rows taken
@@ -25,6 +25,36 @@ proc macro_box {pattern} {
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
+# The reset and stall copies of each tile, with the gates between a copy and
+# the tile pin, belong beside that pin in the tile's I channel. The global
+# placement can leave them far off, and a copy for the east tile of a row
+# was once placed at the far end of the west region.
+proc pin_cone {iterm} {
+  set cone {}
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getITerms]] > ($depth ? 3 : 200)} break
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] isBlock]} break
+    lappend cone $driver
+    if {[[$driver getMaster] isSequential]} break
+    set next "NULL"
+    foreach input [$driver getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+      if {[llength [[$input getNet] getITerms]] <= 3} {
+        set next [$input getNet]
+      }
+    }
+    set net $next
+  }
+  return $cone
+}
+
 set core [$block getCoreArea]
 set half_channel [ord::microns_to_dbu [expr {$tile_channel / 2.0}]]
 set margin [ord::microns_to_dbu [expr {$bank_gap / 2.0 + 4.0}]]
@@ -36,13 +66,19 @@ for {set tile 0} {$tile < 6} {incr tile} {
   lassign [macro_box u_bank_q_$tile/*] - - - bank_q_y1
   set x0 [expr {max([$core xMin], $tile_x0 - $half_channel)}]
   set x1 [expr {min([$core xMax], $tile_x1 + $half_channel)}]
+  set copies [dict create]
+  foreach pin {rst_n ctl_stall} {
+    foreach inst [pin_cone [[$block findInst u_tile_$tile] findITerm $pin]] {
+      dict set copies [$inst getName] 1
+    }
+  }
   foreach {side y0 y1} [list i $tile_y1 $bank_i_y0 q $bank_q_y1 $tile_y0] {
     set members {}
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] isBlock]} continue
       set name [$inst getName]
       set member [expr {[string match u_bank_interface_${side}_$tile/* $name] || [string match u_bank_${side}_$tile/* $name]}]
-      if {$side eq "i" && [string match u_pivot_chain_$tile/* $name]} {
+      if {$side eq "i" && ([string match u_pivot_chain_$tile/* $name] || [dict exists $copies $name])} {
         set member 1
       }
       if {!$member} continue
