@@ -74,21 +74,21 @@ if {[llength $channel_boxes]} {
   }
   set margin [ord::microns_to_dbu 14.0]
   set tolerance [ord::microns_to_dbu 5.0]
-  set candidates {}
+  set adoptees {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
     lassign [$inst getLocation] x y
     if {$x < $array_x0 || $x >= $array_x1 || $y < $array_y0 || $y >= $array_y1} continue
-    lappend candidates $inst
+    lappend adoptees $inst
   }
 
   # A repeater chain over a tile has pins in a channel only at its ends, so
   # each pass takes the cells that see a channel through cells already moved.
   set drawn 0
-  for {set pass 0} {$pass < 20 && [llength $candidates]} {incr pass} {
+  for {set pass 0} {$pass < 20 && [llength $adoptees]} {incr pass} {
     set waiting {}
     set moves {}
-    foreach inst $candidates {
+    foreach inst $adoptees {
       lassign [$inst getLocation] x y
       # votes add up over the channels of one level of the array, and the
       # cell stays in the column that it lies over
@@ -133,12 +133,12 @@ if {[llength $channel_boxes]} {
       $group addInst $inst
       incr drawn
     }
-    set candidates $waiting
+    set adoptees $waiting
   }
 
   # cells that see no channel at all go to the nearest one
   set nearest 0
-  foreach inst $candidates {
+  foreach inst $adoptees {
     lassign [$inst getLocation] x y
     set best ""
     foreach box $channel_boxes {
