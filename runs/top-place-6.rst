@@ -48,12 +48,15 @@ tree) ended with no overflow in 6 minutes::
    * - Trial overflow
      - 2,134
      - 0
-     - see below
+     - 0
    * - Trial wire length (m)
      - 10.41
      - 9.16
-     -
+     - 9.16
 
 The worst placed path of top-place-6 is the recovery check of the reset
 copy of ``u_tile_5`` (-0.196 ns), whose reset now comes from the
-synchronizer in the west region. The die is 4,818.24 by 3,213.00 um.
+synchronizer in the west region. The die is 4,818.24 by 3,213.00 um. The
+same trial on top-place-6 also ended without overflow::
+
+    Total          6563709       1029963           15.69%             0 /  0 /  0
