@@ -31,3 +31,4 @@ top-place-4,brookite_dpd,placement,-0.489,-1.978,-2.688,,,1407367,98533,bank int
 top-cts-4,brookite_dpd,clock tree,-0.355,-0.635,0.040,,,1563830,104969,tree on top-place-4; register mean 3.537 ns; cfg_clk 3.442 ns
 top-place-5,brookite_dpd,placement,-0.410,-0.863,-2.686,2134,,1402330,97481,"read data, AXI reads and pivot returns merged along each channel; global route trial on the placement, 30 iterations"
 top-place-6,brookite_dpd,placement,-0.196,-0.272,-2.680,,,1401352,97410,"110 um bank channels; new cells adopted by the channel level of their pins; reset and stall copies in the I channels"
+top-cts-5,brookite_dpd,clock tree,-0.064,-0.188,0.044,,,1568318,104404,"tree on top-place-6; latency 3.36 to 5.18 ns slow; SRAM clock pins 4.1 to 4.9 ns in the tree stage"
