@@ -33,9 +33,22 @@ route with congestion iterations (``repair_full_reroute`` in the top's
 settings). The tile keeps the incremental route. The second session was
 started again from the database of the first.
 
+The second session was run again from the database of the first with this
+change. Its first route again ended without overflow, but the full route
+after the last repair (210 buffers, after 350 hold buffers) did not
+converge. The router twice disabled a clock net's non-default rule to
+reduce congestion and began its iterations anew::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_clk
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: delaynet_187_clk
+
+It was stopped after about 70 minutes, in its third series of iterations,
+with no result.
+
 Not done
 --------
 
-Detailed routing has not started. The margin of the second row's north
-channel is small; wider channels or a move of the broadcast or chain
-repeaters out of it would give the detailed router more room.
+Detailed routing has not started. The second row's north channel has too
+small a margin for the cells that the last repairs add. Wider channels, or
+the broadcast and chain repeaters moved out of that channel, are the next
+step.
