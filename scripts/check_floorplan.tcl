@@ -212,7 +212,7 @@ if {$level eq "top"} {
     lassign [box $bank_q] qx0 qy0 qx1 qy1
     expect {[$tile_inst getOrient] eq "R0" && [$bank_i getOrient] eq "R0" && [$bank_q getOrient] eq "MX"} \
       "u_tile_$tile R0, its I bank R0 and its Q bank MX"
-    expect {abs($iy0 - $ty1 - $bank_channel) < 0.5 && abs($ty0 - $qy1 - $bank_channel) < 0.5} \
+    expect {abs($iy0 - $ty1 - $bank_channel_i) < 0.5 && abs($ty0 - $qy1 - $bank_channel_q) < 0.5} \
       "u_tile_$tile bank channels [format %.2f [expr {$iy0 - $ty1}]] and [format %.2f [expr {$ty0 - $qy1}]] um"
     expect {abs(($ix0 + $ix1) - ($tx0 + $tx1)) < 1.0 && abs(($qx0 + $qx1) - ($tx0 + $tx1)) < 1.0} \
       "u_tile_$tile banks centered on the tile"

@@ -33,57 +33,99 @@ puts "clk register mean [format %.3f $register_mean] ns"
 # SRAM clock pins
 # Each SRAM's buffer moves to the tree net whose arrival best meets a target
 # a little ahead of the registers. The early clock gives the slow read path
-# time and the SRAM inputs hold margin.
+# time and the SRAM inputs hold margin. A leaf beside the SRAM arrives with
+# the registers, so nets up to sram_reach away are tried. The first choice
+# assumes a nominal buffer delay, and later rounds use the delay measured
+# behind each buffer.
+proc driver_arrival {net} {
+  set driver [$net getFirstOutput]
+  set pin [lindex [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] 0]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times clk slow]} {
+    return {}
+  }
+  return [sta::time_sta_ui [dict get $times clk slow]]
+}
+
+proc sram_pin_arrival {buffer} {
+  set latest {}
+  foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set arrival [slow_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" clk]
+    if {$latest eq {} || $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+
 if {[llength $sram_buffers]} {
   set sram_target [expr {$register_mean - $sram_clock_lead}]
+  set sram_overhead [dict create]
+  foreach buffer $sram_buffers {
+    dict set sram_overhead [$buffer getName] $sram_buffer_delay
+  }
+}
+set moving $sram_buffers
+for {set round 0} {[llength $moving] && $round < $sram_rounds} {incr round} {
   set candidates {}
   foreach candidate [tree_nets $sram_root] {
     lassign $candidate net x y loads
-    set driver [$net getFirstOutput]
-    set times [::clock_arrival::at_vertex [lindex [[lindex [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] 0] vertices] 0] rise]
-    if {![dict exists $times clk slow]} continue
-    lappend candidates [list $net $x $y $loads [sta::time_sta_ui [dict get $times clk slow]]]
+    set arrival [driver_arrival $net]
+    if {$arrival eq {}} continue
+    lappend candidates [list $net $x $y $loads $arrival]
   }
-}
-foreach buffer $sram_buffers {
-  lassign [$buffer getLocation] x y
-  set input [$buffer findITerm A]
-  set current [$input getNet]
-  set best -1
-  set best_cost 0
-  for {set index 0} {$index < [llength $candidates]} {incr index} {
-    lassign [lindex $candidates $index] net net_x net_y loads arrival
-    if {$loads >= 8 && [$net getName] ne [$current getName]} continue
-    set distance [ord::dbu_to_microns [expr {abs($net_x - $x) + abs($net_y - $y)}]]
-    if {$distance > $sram_reach && [$net getName] ne [$current getName]} continue
-    set estimate [expr {$arrival + $sram_buffer_delay + $distance * $sram_wire_delay}]
-    set cost [expr {abs($estimate - $sram_target) + $distance * $sram_wire_delay}]
-    if {$best < 0 || $cost < $best_cost} {
-      set best $index
-      set best_cost $cost
-    }
-  }
-  set net [lindex $candidates $best 0]
-  if {[$net getName] ne [$current getName]} {
-    $input disconnect
-    $input connect $net
-    lset candidates $best 3 [expr {[lindex $candidates $best 3] + 1}]
-  }
-  puts "[$buffer getName] fed from [$net getName], [format %.0f [ord::dbu_to_microns [expr {abs([lindex $candidates $best 1] - $x) + abs([lindex $candidates $best 2] - $y)}]]] um away"
-}
-
-# The new buffers stand on the SRAM edge, so they are legalized before
-# their arrivals are read.
-if {[llength $sram_buffers]} {
-  source flow/common/fence_members.tcl
-  detailed_placement
-  update_arrivals
-  foreach buffer $sram_buffers {
-    foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        puts "$pin clk [format %.3f [slow_arrival $pin clk]] ns, target [format %.3f $sram_target]"
+  set moved 0
+  foreach buffer $moving {
+    lassign [$buffer getLocation] x y
+    set input [$buffer findITerm A]
+    set current [$input getNet]
+    set overhead [dict get $sram_overhead [$buffer getName]]
+    set best -1
+    set best_cost 0
+    for {set index 0} {$index < [llength $candidates]} {incr index} {
+      lassign [lindex $candidates $index] net net_x net_y loads arrival
+      if {$loads >= 8 && [$net getName] ne [$current getName]} continue
+      set distance [ord::dbu_to_microns [expr {abs($net_x - $x) + abs($net_y - $y)}]]
+      if {$distance > $sram_reach && [$net getName] ne [$current getName]} continue
+      set estimate [expr {$arrival + $overhead + $distance * $sram_wire_delay}]
+      set cost [expr {abs($estimate - $sram_target) + $distance * $sram_wire_delay}]
+      if {$best < 0 || $cost < $best_cost} {
+        set best $index
+        set best_cost $cost
       }
+    }
+    set net [lindex $candidates $best 0]
+    if {[$net getName] ne [$current getName]} {
+      $input disconnect
+      $input connect $net
+      lset candidates $best 3 [expr {[lindex $candidates $best 3] + 1}]
+      incr moved
+    }
+    puts "round $round [$buffer getName] fed from [$net getName], [format %.0f [ord::dbu_to_microns [expr {abs([lindex $candidates $best 1] - $x) + abs([lindex $candidates $best 2] - $y)}]]] um away"
+  }
+
+  if {$round > 0 && !$moved} break
+
+  # The new buffers stand on the SRAM edge, so they are legalized before
+  # their arrivals are read.
+  if {$round == 0} {
+    source flow/common/fence_members.tcl
+    detailed_placement
+  }
+  update_arrivals
+  set moving {}
+  foreach buffer $sram_buffers {
+    set arrival [sram_pin_arrival $buffer]
+    set net [[$buffer findITerm A] getNet]
+    lassign [$buffer getLocation] x y
+    set driver [[$net getFirstOutput] getInst]
+    lassign [$driver getLocation] net_x net_y
+    set distance [ord::dbu_to_microns [expr {abs($net_x - $x) + abs($net_y - $y)}]]
+    dict set sram_overhead [$buffer getName] [expr {$arrival - [driver_arrival $net] - $distance * $sram_wire_delay}]
+    puts "round $round [$buffer getName] clk [format %.3f $arrival] ns, target [format %.3f $sram_target]"
+    if {abs($arrival - $sram_target) > $sram_tolerance} {
+      lappend moving $buffer
     }
   }
 }

@@ -68,7 +68,7 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 # tiles, each between its I bank (north, pin edge south) and its Q bank
 # (south, mirrored, pin edge north). The rows stand with their banks back to
 # back.
-set row_height_array [expr {2 * $bank_height + 2 * $bank_channel + $tile_height}]
+set row_height_array [expr {2 * $bank_height + $bank_channel_i + $bank_channel_q + $tile_height}]
 set array_width [expr {3 * $tile_width + 2 * $tile_channel}]
 set array_height [expr {2 * $row_height_array + $bank_gap}]
 set array_x0 [expr {floor(($core_x1 - $array_width) / $site_width) * $site_width}]
@@ -98,8 +98,8 @@ set bank_channels [dict create]
 for {set row 0} {$row < 2} {incr row} {
   set row_top [expr {$array_y0 + $array_height - $row * ($row_height_array + $bank_gap)}]
   set bank_i_y [expr {$row_top - $bank_height}]
-  set tile_y [expr {$bank_i_y - $bank_channel - $tile_height}]
-  set bank_q_y [expr {$tile_y - $bank_channel - $bank_height}]
+  set tile_y [expr {$bank_i_y - $bank_channel_i - $tile_height}]
+  set bank_q_y [expr {$tile_y - $bank_channel_q - $bank_height}]
   for {set column 0} {$column < 3} {incr column} {
     set tile [expr {3 * $row + $column}]
     set tile_x [expr {$array_x0 + $column * ($tile_width + $tile_channel)}]

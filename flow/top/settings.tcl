@@ -15,7 +15,9 @@ set scan_growth_per_flop 14.5
 set repair_growth 0.18
 set core_margin 30.24
 set tile_channel 30.0
-set bank_channel 110.0
+# The north channel carries about 285 nets to the west, the south about 125.
+set bank_channel_i 150.0
+set bank_channel_q 90.0
 set bank_gap 20.0
 set capture_gap 20.0
 set edge_channel 60.0
@@ -61,7 +63,9 @@ set sram_clock_buffer sg13g2_buf_8
 set sram_clock_lead 0.3
 set sram_buffer_delay 0.15
 set sram_wire_delay 0.0005
-set sram_reach 200
+set sram_reach 1000
+set sram_tolerance 0.1
+set sram_rounds 3
 set block_delay_buffer sg13g2_buf_8
 set block_tolerance 0.08
 set block_rounds 6
