@@ -21,23 +21,23 @@ repair_timing -hold -hold_margin $hold_margin
 
 # Detailed routes come out longer than their guides, so the last electrical
 # pass keeps a margin on slew and capacitance.
-# At the top the incremental route after this repair could not clear a full
-# bank channel (overflow 23), so there the whole design is routed again with
-# the congestion iterations.
 repair_design -match_cell_footprint -slew_margin 20 -cap_margin 20
-if {[info exists repair_full_reroute] && $repair_full_reroute} {
-  source flow/common/fence_members.tcl
-  detailed_placement
+global_route -start_incremental
+source flow/common/fence_members.tcl
+detailed_placement
+tee -variable route_log [list global_route -end_incremental -allow_congestion \
+  -congestion_report_file $report_dir/congestion_repair.rpt -verbose]
+set overflow [route_overflow $route_log]
+
+# The incremental route cannot move nets that are already routed out of a
+# full channel, so an overflow left there is cleared by routing the whole
+# design again with congestion iterations.
+if {$overflow > 0} {
+  puts "incremental route overflow $overflow, routing again in full"
   tee -variable route_log [list global_route -congestion_iterations 100 -allow_congestion \
     -congestion_report_file $report_dir/congestion_repair.rpt -verbose]
-} else {
-  global_route -start_incremental
-  source flow/common/fence_members.tcl
-  detailed_placement
-  tee -variable route_log [list global_route -end_incremental -allow_congestion \
-    -congestion_report_file $report_dir/congestion_repair.rpt -verbose]
+  set overflow [route_overflow $route_log]
 }
-set overflow [route_overflow $route_log]
 if {$overflow > 0} {
   puts "Error: global route overflow $overflow after repair"
   exit 1
