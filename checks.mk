@@ -1,7 +1,7 @@
 # checks: the model, the testbench through sign-off, the early constraint
 # runs and the floorplan targets; `make ci` is what CI runs
 SIGNOFF_OUT := $(BUILD)/signoff
-CHECKS := model bench-top bench-tile mutants four-state-reset four-state-reset-demo early-tile early-top check-floorplan-tile check-floorplan-demo
+CHECKS := model bench-top bench-tile mutants coverage-top coverage-tile four-state-reset four-state-reset-demo early-tile early-top check-floorplan-tile check-floorplan-demo
 
 .PHONY: ci test $(CHECKS)
 test: model bench-top
@@ -17,6 +17,13 @@ bench-tile:
 
 mutants:
 	signoff run signoff/$(TOP).toml --only mutants -j $(THREADS) --out $(SIGNOFF_OUT)/mutants
+
+# coverage runs in CI from RTL freeze on
+coverage-top:
+	signoff run signoff/$(TOP).toml --only coverage -j $(THREADS) --out $(SIGNOFF_OUT)/coverage-top
+
+coverage-tile:
+	signoff run signoff/$(TILE).toml --only coverage -j $(THREADS) --out $(SIGNOFF_OUT)/coverage-tile
 
 early-tile: $(BUILD)/$(TILE)/3_place.odb
 	signoff run signoff/$(TILE).toml --early $< -j $(THREADS) --out $(SIGNOFF_OUT)/early-tile
