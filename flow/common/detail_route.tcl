@@ -69,7 +69,8 @@ set round 0
 while {[check_antennas -report_file $report_dir/antenna_route.rpt] && $round < $antenna_rounds} {
   incr round
   remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+  set antenna_iterations 1
+  source flow/common/antenna_repair.tcl
   filler_placement $fill_cells
   global_connect
   detailed_route {*}$route_arguments

@@ -44,8 +44,8 @@ if {$overflow > 0} {
 }
 
 # antenna repair on the guides, which places and routes its own diodes
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-source flow/common/fence_members.tcl
+set antenna_iterations 5
+source flow/common/antenna_repair.tcl
 check_antennas -report_file $report_dir/antenna_groute.rpt
 
 # Filler goes in before detailed routing, when it routes clean. Decap cells
