@@ -89,7 +89,7 @@ $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.odb $(3)
 endef
 
 TILE_VIEWS := $(addprefix $(BUILD)/$(TILE)/views/$(TILE),.lef _slow.lib _typ.lib _fast.lib)
-LATE_TCL := flow/common/clock_balance.tcl flow/common/fence_members.tcl flow/common/check_supplies.tcl flow/common/report_stage.tcl flow/common/rebuffer_chains.tcl
+LATE_TCL := flow/common/antenna_repair.tcl flow/common/clock_balance.tcl flow/common/fence_members.tcl flow/common/check_supplies.tcl flow/common/report_stage.tcl flow/common/rebuffer_chains.tcl
 
 $(eval $(call synthesis,tile,$(TILE),$(TILE_RTL)))
 $(eval $(call stage,tile,$(TILE),2_floorplan,flow/tile/floorplan.tcl,$(BUILD)/$(TILE)/1_synth.v))
