@@ -1,5 +1,5 @@
-# Antenna repair puts each diode beside its gate and legalizes it with every
-# other cell fixed. A diode belongs to no fence, so beside a gate inside an
+# Antenna repair puts each diode beside its gate and then legalizes the
+# design. A diode belongs to no fence, so beside a gate inside an
 # exclusive fence it finds no legal row within reach and the repair stops
 # (DPL-0036, run top-groute-2). The fences are therefore lifted while the
 # repair runs and made again afterwards with their members, and each diode
@@ -42,3 +42,16 @@ foreach fence [lreverse $fences] {
   }
 }
 puts "[llength $fences] fences made again, $adopted diodes joined them"
+
+# With the fences lifted, the repair's legalizer also moves cells across
+# fence edges (nine in run top-groute-2). Those cells go back to their fences
+# and their nets are routed again.
+global_route -start_incremental
+source flow/common/fence_members.tcl
+detailed_placement
+tee -variable route_log [list global_route -end_incremental -allow_congestion \
+  -congestion_report_file $report_dir/congestion_antenna.rpt -verbose]
+if {[llength [info procs route_overflow]] && [route_overflow $route_log] > 0} {
+  puts "Error: global route overflow [route_overflow $route_log] after antenna repair"
+  exit 1
+}
