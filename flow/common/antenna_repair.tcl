@@ -1,57 +1,78 @@
-# Antenna repair puts each diode beside its gate and then legalizes the
-# design. A diode belongs to no fence, so beside a gate inside an
-# exclusive fence it finds no legal row within reach and the repair stops
-# (DPL-0036, run top-groute-2). The fences are therefore lifted while the
-# repair runs and made again afterwards with their members, and each diode
-# joins the fence that it stands in.
+# Antenna repair by a diode beside each gate that breaks a rule. The tool's
+# own repair legalizes its diodes outside every fence, and beside a gate deep
+# in an exclusive fence it found no row (DPL-0036, run top-groute-2). Here
+# each diode joins its gate's fence before it is legalized.
 set block [ord::get_db_block]
-set fences {}
-foreach region [$block getRegions] {
-  set group [lindex [$region getGroups] 0]
-  set boxes [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
-  lappend fences [list [$region getName] [$region getRegionType] $boxes [$group getInsts]]
-  odb::dbGroup_destroy $group
-  odb::dbRegion_destroy $region
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+if {![info exists antenna_diodes]} {
+  set antenna_diodes 0
 }
+for {set antenna_round 0} {$antenna_round < $antenna_iterations} {incr antenna_round} {
+  set antenna_report $report_dir/antenna_repair.rpt
+  if {![check_antennas -report_file $antenna_report]} break
 
-repair_antennas sg13g2_antennanp -iterations $antenna_iterations -ratio_margin 30
+  # the report lists every pin of a failing net, and marks the failing ratios
+  set gates {}
+  set file [open $antenna_report]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+      set current [string map {\\ {}} $pin]
+    } elseif {[string match *(VIOLATED)* $line] && [info exists current]} {
+      dict set gates $current 1
+    }
+  }
+  close $file
+  if {![dict size $gates]} {
+    puts "Error: no failing pin found in $antenna_report"
+    exit 1
+  }
 
-set adopted 0
-foreach fence [lreverse $fences] {
-  lassign $fence name type boxes members
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType $type
-  foreach box $boxes {
-    odb::dbBox_create $region {*}$box
-  }
-  set group [odb::dbGroup_create $region $name]
-  foreach inst $members {
-    $group addInst $inst
-  }
+  # After detailed routing, a net whose pins move or gain a diode loses its
+  # wires and is routed again.
+  set locations [dict create]
   foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || ![string match ANTENNA_* [$inst getName]]} continue
-    lassign [$inst getLocation] x y
-    foreach box $boxes {
-      lassign $box x0 y0 x1 y1
-      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-        $group addInst $inst
-        incr adopted
-        break
+    dict set locations $inst [$inst getLocation]
+  }
+  set touched [dict create]
+
+  global_route -start_incremental
+  foreach pin [dict keys $gates] {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      puts "Error: antenna report names $pin, which is not in the design"
+      exit 1
+    }
+    set gate [$iterm getInst]
+    set diode [odb::dbInst_create $block $diode_master antenna_diode_$antenna_diodes]
+    incr antenna_diodes
+    lassign [$gate getLocation] x y
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect [$iterm getNet]
+    dict set touched [$iterm getNet] 1
+    if {[$gate getGroup] ne "NULL"} {
+      [$gate getGroup] addInst $diode
+    }
+  }
+  detailed_placement
+  dict for {inst location} $locations {
+    if {[$inst getLocation] eq $location} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
+        dict set touched [$iterm getNet] 1
       }
     }
   }
-}
-puts "[llength $fences] fences made again, $adopted diodes joined them"
-
-# With the fences lifted, the repair's legalizer also moves cells across
-# fence edges (nine in run top-groute-2). Those cells go back to their fences
-# and their nets are routed again.
-global_route -start_incremental
-source flow/common/fence_members.tcl
-detailed_placement
-tee -variable route_log [list global_route -end_incremental -allow_congestion \
-  -congestion_report_file $report_dir/congestion_antenna.rpt -verbose]
-if {[llength [info procs route_overflow]] && [route_overflow $route_log] > 0} {
-  puts "Error: global route overflow [route_overflow $route_log] after antenna repair"
-  exit 1
+  foreach net [dict keys $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  tee -variable route_log [list global_route -end_incremental -allow_congestion \
+    -congestion_report_file $report_dir/congestion_antenna.rpt -verbose]
+  puts "antenna round $antenna_round: [dict size $gates] diodes"
+  if {[llength [info procs route_overflow]] && [route_overflow $route_log] > 0} {
+    puts "Error: global route overflow [route_overflow $route_log] after antenna repair"
+    exit 1
+  }
 }

@@ -43,7 +43,7 @@ if {$overflow > 0} {
   exit 1
 }
 
-# antenna repair on the guides, which places and routes its own diodes
+# antenna repair on the guides
 set antenna_iterations 5
 source flow/common/antenna_repair.tcl
 check_antennas -report_file $report_dir/antenna_groute.rpt
