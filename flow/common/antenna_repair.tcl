@@ -16,7 +16,7 @@ for {set antenna_round 0} {$antenna_round < $antenna_iterations} {incr antenna_r
   set file [open $antenna_report]
   while {[gets $file line] >= 0} {
     if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
-      set current [string map {\\ {}} $pin]
+      set current $pin
     } elseif {[string match *(VIOLATED)* $line] && [info exists current]} {
       dict set gates $current 1
     }
@@ -37,7 +37,11 @@ for {set antenna_round 0} {$antenna_round < $antenna_iterations} {incr antenna_r
 
   global_route -start_incremental
   foreach pin [dict keys $gates] {
+    # the database keeps the escapes of the netlist in its names
     set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ {}} $pin]]
+    }
     if {$iterm eq "NULL"} {
       puts "Error: antenna report names $pin, which is not in the design"
       exit 1
