@@ -47,8 +47,10 @@ for {set antenna_round 0} {$antenna_round < $antenna_iterations} {incr antenna_r
       exit 1
     }
     set gate [$iterm getInst]
+    while {[$block findInst antenna_diode_$antenna_diodes] ne "NULL"} {
+      incr antenna_diodes
+    }
     set diode [odb::dbInst_create $block $diode_master antenna_diode_$antenna_diodes]
-    incr antenna_diodes
     lassign [$gate getLocation] x y
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
