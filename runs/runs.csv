@@ -36,3 +36,4 @@ top-groute-1,brookite_dpd,global route,-0.459,-6.7,,23,,,,"global route of top-c
 top-place-7,brookite_dpd,placement,-0.160,-2.417,-2.687,0,,1400853,97355,"north bank channels 150 um, south 90 um; global route trial on the placement, 30 iterations"
 top-cts-6,brookite_dpd,clock tree,-0.055,-0.447,0.042,,,1555514,103613,"tree on top-place-7; SRAM clock buffers fed from tree nets within 1000 um; latency 3.23 to 4.98 ns slow in the tree stage, SRAM pins 3.41 to 4.28 ns"
 top-groute-2,brookite_dpd,global route,-0.527,-12.359,0.035,0,,1600188,108059,"global route of top-cts-6 with 150/90 um channels: no overflow after every repair; own antenna repair (623 diodes, 2 nets left on the guides) after three stops of the tool repair"
+top-route-1,brookite_dpd,detailed route,-1.112,-21.554,-0.125,,0,,108059,"first detailed route of top-groute-2 clean; extracted figures before repair; stopped in the antenna round by a diode name clash"
