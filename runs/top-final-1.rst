@@ -38,3 +38,36 @@ current flow scripts, because the tile's GDS was not named in ``make -o``.
 It was stopped in the tile's detailed route. The tile's final database,
 GDS and views, which the top reads, were not touched, but the tile's
 earlier stage databases in the build folder now come from the current flow.
+
+Own checks on the final database
+--------------------------------
+
+The project's own scripts were run on the final database and its
+extracted parasitics (``STAGE=6_final``). Their figures do not agree with
+the final stage's report, and the cause was not found in this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make insertion-delay``
+     - pass: slow 2.96 to 4.77 ns (latest SRAM clock pin within it), fast
+       1.42 to 2.37 ns, against the final report's 3.67 to 5.56 ns
+   * - ``make port-neighbours``
+     - slow fails on output hold, -0.048 ns at ``coef_data[24]`` (block
+       mean arrival 4.36 ns); input setup +0.012 ns; the fast corner did not
+       run after it
+   * - ``make flat-timing``
+     - the stall, broadcast and pivot paths meet setup (slack +3.1 to
+       +6.0 ns) and hold, with no multicycle exception (result PASS); but
+       the flat worst setup reads +0.309 ns against the final report's
+       -3.838 ns, and the flat worst hold -0.378 ns fast and -0.883 ns slow
+
+Every session that read the final parasitics warned 556 times that a node
+of an SRAM clock net was not found (``pin u_bank_q_4_u_sram_clock:10 not
+found``). The flow gives each SRAM clock buffer and its output net the same
+name, and the parasitics' node names then read as pins of the buffer. Those
+nets are therefore only partly annotated. The differences between the
+final report, the insertion check and flat timing are the first thing to
+settle on this database, before any ECO.
