@@ -93,7 +93,7 @@ scan-flush-demo: $(SCAN_DIR)/tile/sim
 STAGE ?= 6_final
 OWN_STA = LEVEL=$(1) STAGE=$(STAGE) CORNER=$(2) THREADS=$(THREADS) openroad -no_init -threads $(THREADS) -exit
 
-.PHONY: insertion-delay insertion-delay-demo port-neighbours flat-timing
+.PHONY: insertion-delay insertion-delay-demo port-neighbours flat-timing flat-timing-demo
 insertion-delay:
 	$(call OWN_STA,top,slow) scripts/insertion_delay.tcl
 	$(call OWN_STA,top,fast) scripts/insertion_delay.tcl
@@ -108,6 +108,12 @@ port-neighbours:
 
 flat-timing:
 	sta -no_init -exit scripts/flat_timing.tcl
+
+# five tiles' parasitics of six must fail the annotation check
+flat-timing-demo:
+	@mkdir -p $(BUILD)/flat
+	! FLAT_TILES=5 sta -no_init -exit scripts/flat_timing.tcl > $(BUILD)/flat/demo.log 2>&1
+	grep -q "drivers without parasitics at the slow corner" $(BUILD)/flat/demo.log
 
 # the static IR drops of the last whole runs of both levels, added
 IR_REPORTS := $(SIGNOFF_OUT)/tile-whole/report.json $(SIGNOFF_OUT)/top-whole/report.json

@@ -15,13 +15,21 @@ foreach file [list $tile_dir/6_final.v $top_dir/6_final.v $tile_dir/6_final_slow
   }
 }
 
-# corners
-define_corners slow fast
+# Both corners as scenes of one mode. Each scene names its Liberty files
+# and one parasitics set that holds the top's SPEF and the six tiles' SPEF
+# under their instance paths. Read by file name alone, the top's and a
+# tile's SPEF share a base name and the later one replaces the earlier, so
+# each set is named.
+set libraries [dict create slow {} fast {}]
 foreach {corner suffix sram_suffix} {slow slow_1p08V_125C slow_1p08V_125C fast fast_1p32V_m40C fast_1p32V_m55C} {
-  read_liberty -corner $corner $platform_dir/lib/sg13g2_stdcell_$suffix.lib
+  set files [list $platform_dir/lib/sg13g2_stdcell_$suffix.lib]
   foreach sram $srams {
-    read_liberty -corner $corner $sram_dir/lib/${sram}_$sram_suffix.lib
+    lappend files $sram_dir/lib/${sram}_$sram_suffix.lib
   }
+  foreach file $files {
+    read_liberty $file
+  }
+  dict set libraries $corner $files
 }
 
 # both netlists, the tile as a module of the top
@@ -29,15 +37,79 @@ read_verilog $tile_dir/6_final.v
 read_verilog $top_dir/6_final.v
 link_design brookite_dpd
 
-foreach corner {slow fast} {
-  read_spef -corner $corner $top_dir/6_final_$corner.spef
-  for {set tile 0} {$tile < 6} {incr tile} {
-    read_spef -corner $corner -path u_tile_$tile $tile_dir/6_final_$corner.spef
-  }
-}
-
 set ::clock_tree_built 1
 read_sdc constraints/brookite_dpd.func.sdc
+
+# FLAT_TILES sets how many tiles get their SPEF; fewer than six must fail
+# the annotation check below (make flat-timing-demo).
+set spef_tiles 6
+if {[info exists ::env(FLAT_TILES)]} {
+  set spef_tiles $::env(FLAT_TILES)
+}
+foreach corner {slow fast} {
+  read_spef -name flat_$corner $top_dir/6_final_$corner.spef
+  for {set tile 0} {$tile < $spef_tiles} {incr tile} {
+    read_spef -name flat_$corner -path u_tile_$tile $tile_dir/6_final_$corner.spef
+  }
+  define_scene $corner -mode default -liberty [dict get $libraries $corner] -spef flat_$corner
+}
+
+# Every driver whose net reaches another pin must be annotated at both
+# corners. Drivers with nothing on their net (unused inputs, the tree's
+# dummy loads) have no wire to annotate and are left out.
+proc unannotated_drivers {name} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -name $name -report_unannotated
+  set text [sta::redirect_string_end]
+  set section ""
+  set missing {}
+  foreach line [split $text \n] {
+    if {[regexp {^Found ([0-9]+) unannotated drivers} $line]} {
+      set section full
+    } elseif {[regexp {^Found ([0-9]+) partially unannotated drivers} $line]} {
+      set section partial
+    } elseif {[regexp {^ (\S+)$} $line -> driver]} {
+      if {$section eq "partial"} {
+        lappend missing $driver
+        continue
+      }
+      if {$section ne "full"} {
+        puts "Error: unannotated driver $driver outside a section of the report"
+        exit 1
+      }
+      # a top port's net carries the port's name
+      set object [get_pins -quiet $driver]
+      if {[llength $object]} {
+        set net [get_nets -quiet -of_objects $object]
+      } else {
+        set object [get_ports -quiet $driver]
+        set net [get_nets -quiet $driver]
+      }
+      if {[llength $object]} {
+        if {![llength $net]} continue
+        set others [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
+        if {$others <= 0} continue
+      }
+      lappend missing $driver
+    } elseif {[string trim $line] ne "" && ![regexp {^  \S} $line]} {
+      puts "Error: unread line in the annotation report: $line"
+      exit 1
+    }
+  }
+  if {$section eq ""} {
+    puts "Error: no annotation summary for $name"
+    exit 1
+  }
+  return $missing
+}
+foreach corner {slow fast} {
+  set missing [unannotated_drivers flat_$corner]
+  if {[llength $missing]} {
+    puts "Error: [llength $missing] drivers without parasitics at the $corner corner, first [lrange $missing 0 4]"
+    exit 1
+  }
+  puts "parasitics at the $corner corner: every driver with a load annotated"
+}
 set_propagated_clock [all_clocks]
 
 # no exception may touch the stall and broadcast paths

@@ -9,16 +9,16 @@ if {[info exists ::env(INSERTION_LIMIT)]} {
 
 source scripts/open_corner.tcl
 
-create_clock -name clk -period 8.695 [get_ports clk]
-set_propagated_clock [get_clocks clk]
-set_timing_derate -early -cell_delay 0.95
-set_timing_derate -late -cell_delay 1.05
-set_timing_derate -early -net_delay 0.95
-set_timing_derate -late -net_delay 1.05
-set_case_analysis 0 [get_ports scan_en]
-if {[llength [get_ports -quiet scan_mode]]} {
-  set_case_analysis 0 [get_ports scan_mode]
+# The level's functional constraints as written, after the tree: derates,
+# case analysis and the outside driver of the clock port, whose slew into a
+# long port wire counts in the insertion delay.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+# a load set after the parasitics is timed only once they are read again
+if {[file exists $spef]} {
+  read_spef $spef
 }
+set_propagated_clock [all_clocks]
 
 # the latency of a hardened block's clock pin counts with its own tree
 tee -variable latency {report_clock_latency -clocks clk -include_internal_latency}

@@ -23,6 +23,10 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
+# a load set after the parasitics is timed only once they are read again
+if {[file exists $spef]} {
+  read_spef $spef
+}
 
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
