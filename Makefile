@@ -63,7 +63,7 @@ $(BUILD)/$(2)/stamps/$(3).sha: FORCE $(5) $(4) flow/$(1)/settings.tcl $(COMMON_T
 
 $(BUILD)/$(2)/$(3).odb: $(BUILD)/$(2)/stamps/$(3).sha
 	@mkdir -p $(BUILD)/$(2)/logs
-	LEVEL=$(1) THREADS=$(THREADS) openroad -no_init -threads $(THREADS) -exit $(4) 2>&1 | tee $(BUILD)/$(2)/logs/$(3).log > /dev/null
+	LEVEL=$(1) THREADS=$(THREADS) STAGE_SOURCE=$(firstword $(5)) openroad -no_init -threads $(THREADS) -exit $(4) 2>&1 | tee $(BUILD)/$(2)/logs/$(3).log > /dev/null
 	@test -f $$@
 endef
 
@@ -116,7 +116,8 @@ $(eval $(call stage,top,$(TOP),4_cts,flow/common/cts.tcl,$(BUILD)/$(TOP)/3_place
 $(eval $(call stage,top,$(TOP),5_1_groute,flow/common/global_route.tcl,$(BUILD)/$(TOP)/4_cts.odb flow/common/route_setup.tcl $(LATE_TCL)))
 $(eval $(call stage,top,$(TOP),5_groute,flow/common/global_route_repair.tcl,$(BUILD)/$(TOP)/5_1_groute.odb flow/common/route_setup.tcl $(LATE_TCL)))
 $(eval $(call stage,top,$(TOP),5_route,flow/common/detail_route.tcl,$(BUILD)/$(TOP)/5_groute.odb $(LATE_TCL)))
-$(eval $(call stage,top,$(TOP),6_final,flow/common/final.tcl,$(BUILD)/$(TOP)/5_route.odb $(LATE_TCL)))
+$(eval $(call stage,top,$(TOP),5_eco,flow/common/eco.tcl,$(BUILD)/$(TOP)/5_route.odb flow/common/extract.tcl $(LATE_TCL)))
+$(eval $(call stage,top,$(TOP),6_final,flow/common/final.tcl,$(BUILD)/$(TOP)/5_eco.odb $(LATE_TCL)))
 $(eval $(call stream,$(TOP),$(SRAM_LEFS) $(BUILD)/$(TILE)/views/$(TILE).lef,$(SRAM_GDS) $(BUILD)/$(TILE)/6_final.gds))
 
 # tile views for the top, each in a session of its own. The top's stages
@@ -163,7 +164,7 @@ tile-gds: $(BUILD)/$(TILE)/6_final.gds
 tile-final-picture: runs/$(TILE)_final.png
 
 .PHONY: top-synth top-floorplan top-scan top-pdn top-gplace top-stitch top-place top-picture
-.PHONY: top-cts top-groute top-route top-final top-gds top-final-picture
+.PHONY: top-cts top-groute top-route top-eco top-final top-gds top-final-picture
 top-synth: $(BUILD)/$(TOP)/1_synth.v
 top-floorplan: $(BUILD)/$(TOP)/2_floorplan.odb
 top-scan: $(BUILD)/$(TOP)/2_scan.odb
@@ -175,6 +176,7 @@ top-picture: runs/$(TOP)_place.png
 top-cts: $(BUILD)/$(TOP)/4_cts.odb
 top-groute: $(BUILD)/$(TOP)/5_groute.odb
 top-route: $(BUILD)/$(TOP)/5_route.odb
+top-eco: $(BUILD)/$(TOP)/5_eco.odb
 top-final: $(BUILD)/$(TOP)/6_final.odb
 top-gds: $(BUILD)/$(TOP)/6_final.gds
 top-final-picture: runs/$(TOP)_final.png

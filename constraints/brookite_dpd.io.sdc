@@ -37,8 +37,10 @@ set_output_delay -clock $axi_clock -min 0.0 $axi_outputs
 
 # rst_n is asserted asynchronously and released through a synchronizer in
 # each domain, so it has no clocked budget. Its delay is bounded to one clk
-# period instead, and a hold check has no meaning for it. The input delay
-# only gives the port a launch point for the bound.
+# period of the mode instead (8.695 ns in functional mode, the 40 ns shift
+# period in test mode, where the synchronizers are bypassed and the tester
+# drives rst_n at the shift rate), and a hold check has no meaning for it.
+# The input delay only gives the port a launch point for the bound.
 set_input_delay -clock clk 0.0 [get_ports rst_n]
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay [get_property [get_clocks clk] period] -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -1,6 +1,7 @@
 source flow/common/open.tcl
 source flow/common/views.tcl
-read_db $build_dir/5_route.odb
+# the routed database, or the ECO's where the level has that stage
+read_db $::env(STAGE_SOURCE)
 set ::clock_tree_built 1
 source flow/common/constraints.tcl
 set_propagated_clock [all_clocks]
