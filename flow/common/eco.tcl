@@ -1,9 +1,3 @@
-# ECO on the detail-routed database. Each round extracts the wires at both
-# sign-off corners, repairs slew, capacitance, setup and hold on those
-# values, legalizes, and routes again only the nets of new, moved or
-# resized cells. The route stage's last repair ran with the footprint lock
-# and its buffers had no wires yet; on the top they came out as
-# single-strength buffers on 3 mm channel wires (top-final-1, -3.8 ns).
 source flow/common/open.tcl
 source flow/common/views.tcl
 read_db $build_dir/5_route.odb
@@ -16,13 +10,12 @@ if {[info exists clock_routing_layers]} {
 }
 set block [ord::get_db_block]
 
-# Rounds until the extraction meets every target, at most this many. A
-# buffer added in one round has its wires extracted in the next.
+# A buffer added in one round has its wires extracted in the next.
 set eco_rounds 3
 
-# A net named as an instance is read back from SPEF as that instance's pins
-# (STA-1652) and Verilog readers refuse the netlist (the SRAM clock buffers
-# and their nets shared a name). Such a net gets the suffix _net.
+# A net named like an instance is read back from SPEF as that instance's
+# pins (STA-1652), and Verilog readers refuse the netlist. The SRAM clock
+# buffers and their nets shared names, so such a net gets the suffix _net.
 set renamed 0
 foreach net [$block getNets] {
   set name [$net getName]
@@ -35,6 +28,7 @@ foreach net [$block getNets] {
 }
 puts "$renamed nets renamed apart from instances"
 
+# extraction in a session of its own
 proc extract_corners {} {
   global build_dir
   write_db $build_dir/5_eco_extract.odb
@@ -46,8 +40,7 @@ proc extract_corners {} {
   }
 }
 
-# setup and hold slack and the count of slew, capacitance and fanout
-# violations on the extraction
+# slack and electrical violations
 proc eco_state {} {
   set setup [sta::worst_slack -max -scene slow]
   set hold [expr {min([sta::worst_slack -min -scene fast], [sta::worst_slack -min -scene slow])}]
@@ -56,7 +49,7 @@ proc eco_state {} {
   return [list $setup $hold $violations]
 }
 
-# the instance pins of each signal and clock net
+# pins of each signal and clock net
 proc net_pins {} {
   global block
   set pins [dict create]
@@ -67,12 +60,10 @@ proc net_pins {} {
   return $pins
 }
 
-# A clock port's weak outside driver must not drive a long wire. On the top
-# the clk port's only buffer stood 2.3 mm inside the die, and the port
-# stage took 0.75 ns with a 0.9 ns slew at the slow corner before any tree
-# buffer (top-final-1). Each buffer on a clock port's net that lies farther
-# than clock_port_reach from the port moves beside it, with the antenna
-# diodes of that net, and leaves its fence; the fence step then places it.
+# The outside driver of a clock port must not see a long wire. The clk
+# port's only buffer stood 2.3 mm inside the die and the port stage took
+# 0.75 ns (top-final-1). A buffer or diode on a clock port's net farther
+# than clock_port_reach moves beside the port and leaves its fence.
 set clock_port_reach 100
 proc clock_ports_near {} {
   global block clock_port_reach
@@ -98,13 +89,11 @@ proc clock_ports_near {} {
   }
 }
 
-# In test mode the top's clock mux feeds the register file from clk. The
-# tree builder balanced that input with a chain of 25 delay buffers of its
-# own, so in shift mode the register file saw clk 3.3 ns after the mean of
-# the other registers, over the 1.2 ns port skew limit, and the AXI inputs
-# missed hold by 3.3 ns (whole run of top-final-1). The chain goes, and the
-# first repeater after it taps the clk tree where the register file then
-# sees clk test_clock_lead ahead of the mean register arrival.
+# The tree builder balanced the test clock mux input with 25 delay buffers,
+# so in shift mode the register file saw clk 3.3 ns after the mean register
+# arrival, and the AXI inputs missed hold (whole run of top-final-1). The
+# delay buffers are removed and the repeater after them taps the clk tree
+# where the register file sees clk test_clock_lead ahead of the mean.
 set test_clock_pin u_cfg_clock_mux/u_mux/A1
 set test_clock_lead 0.3
 proc pin_arrival {iterm} {
@@ -122,8 +111,7 @@ proc test_clock_tap {} {
     puts "Error: no test clock mux input $test_clock_pin"
     exit 1
   }
-  # from the mux input up the nets that have one load: repeaters, then the
-  # tree builder's delay buffers, up to the first net with more loads
+  # single-load chain above the mux input
   set repeaters {}
   set delays {}
   set iterm $mux_input
@@ -154,14 +142,13 @@ proc test_clock_tap {} {
   set first_repeater [[lindex $repeaters end] findITerm A]
   set branch [[[lindex $delays end] findITerm A] getNet]
 
-  # delays measured on the extraction in functional mode: the repeaters,
-  # and the mux with the register file's tree behind it (through A0)
+  # repeater and register file tree delays, functional mode
   set mux [$mux_input getInst]
   set repeater_delay [expr {[pin_arrival $mux_input] - [pin_arrival $first_repeater]}]
   set tree_delay [expr {[mean_clock_arrival cfg_clk slow] - [pin_arrival [$mux findITerm A0]]}]
   set target [expr {[mean_clock_arrival clk slow] - $test_clock_lead - $tree_delay - $repeater_delay}]
 
-  # candidate taps: the branch net and the nets above it up to the port
+  # candidate taps up to the port
   set best ""
   set net $branch
   while {$net ne "NULL"} {
@@ -177,7 +164,7 @@ proc test_clock_tap {} {
   }
   lassign $best tap arrival
 
-  # the delay buffers and their nets go; the repeater joins the tap
+  # reconnection
   $first_repeater disconnect
   foreach inst $delays {
     set output [[$inst findITerm X] getNet]
@@ -191,11 +178,9 @@ proc test_clock_tap {} {
     [llength $delays] [$tap getName] $arrival $target]
 }
 
-# A register clock pin on a long tree net keeps a slow edge: the reset copy
-# for tile 2 hung on a 1.3 mm net between three leaf buffers and saw 256 ps
-# at the typical corner, over the 150 ps limit (whole run of top-final-1).
-# A register clock pin whose slew at the slow corner is over
-# clock_pin_slew gets a buffer of its own beside it.
+# The reset copy for tile 2 hung on a 1.3 mm tree net and saw 256 ps at the
+# typical corner, over the 150 ps limit (whole run of top-final-1). A
+# register clock pin over clock_pin_slew at the slow corner gets a buffer.
 set clock_pin_slew 0.2
 proc clock_pin_buffers {} {
   global block clock_pin_slew
@@ -261,8 +246,7 @@ while 1 {
   filler_placement $fill_cells
   global_connect
 
-  # every net on a new, moved or resized cell, and every net whose pins
-  # changed, loses its wires
+  # changed nets lose their wires
   set changed [dict create]
   dict for {name net_pin_list} [net_pins] {
     if {![dict exists $pins $name] || [dict get $pins $name] ne $net_pin_list} {
@@ -290,7 +274,7 @@ while 1 {
   global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
   detailed_route {*}$route_arguments
 
-  # rerouted nets can break antenna rules again
+  # antenna rounds
   set antenna_round 0
   while {[check_antennas -report_file $report_dir/antenna_eco.rpt] && $antenna_round < $antenna_rounds} {
     incr antenna_round

@@ -1,8 +1,6 @@
-# Extraction of one saved database at the sign-off corners, in a session of
-# its own. Extraction reorders the wires of the database in memory, and a
-# detailed route in the same session then stopped on diagonal segments
-# (DRT-1010, first ECO attempt on the top), so a stage that routes again
-# after extracting calls this script on a copy of its database.
+# Extraction reorders the wires in memory, and a detailed route later in the
+# same session stopped on diagonal segments (DRT-1010). A stage that routes
+# after extracting runs this script on a saved copy of its database.
 source flow/common/open.tcl
 read_db $::env(EXTRACT_DB)
 
