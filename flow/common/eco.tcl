@@ -216,7 +216,7 @@ proc clock_pin_buffers {} {
 
 set drc_report $report_dir/eco_drc.rpt
 set route_arguments [list -output_drc $drc_report -verbose 1 -droute_end_iter 64]
-set antenna_rounds 3
+set antenna_rounds 2
 set round 0
 set repaired 0
 while 1 {
@@ -274,10 +274,10 @@ while 1 {
   global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
   detailed_route {*}$route_arguments
 
-  # antenna rounds
-  set antenna_round 0
-  while {[check_antennas -report_file $report_dir/antenna_eco.rpt] && $antenna_round < $antenna_rounds} {
-    incr antenna_round
+  # antenna_repair.tcl keeps its own antenna_round, so the passes count apart
+  set antenna_pass 0
+  while {[check_antennas -report_file $report_dir/antenna_eco.rpt] && $antenna_pass < $antenna_rounds} {
+    incr antenna_pass
     remove_fillers
     set antenna_iterations 1
     source flow/common/antenna_repair.tcl
