@@ -11,7 +11,7 @@ if {[info exists clock_routing_layers]} {
 set block [ord::get_db_block]
 
 # A buffer added in one round has its wires extracted in the next.
-set eco_rounds 3
+set eco_rounds 2
 
 # A net named like an instance is read back from SPEF as that instance's
 # pins (STA-1652), and Verilog readers refuse the netlist. The SRAM clock
