@@ -27,13 +27,20 @@ set coefficient_outputs [get_ports {coef_valid coef_index[*] coef_data[*]}]
 set_output_delay {*}$outside -max 3.5 $coefficient_outputs
 set_output_delay {*}$outside -min 0.0 $coefficient_outputs
 
-# AXI4-Lite, against the clock pin because the master is not balanced
+# AXI4-Lite, against the clock pin in functional mode because the master is
+# not balanced. In shift mode the port is idle and the register file runs
+# on clk, so its budget counts from the mean arrival like the other ports.
+if {$axi_clock eq "cfg_clk"} {
+  set axi_timing [list -clock $axi_clock]
+} else {
+  set axi_timing $outside
+}
 set axi_inputs [get_ports {s_axi_awaddr[*] s_axi_awprot[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arprot[*] s_axi_arvalid s_axi_rready}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
-set_input_delay -clock $axi_clock -max 9.5 $axi_inputs
-set_input_delay -clock $axi_clock -min 0.0 $axi_inputs
-set_output_delay -clock $axi_clock -max 9.5 $axi_outputs
-set_output_delay -clock $axi_clock -min 0.0 $axi_outputs
+set_input_delay {*}$axi_timing -max 9.5 $axi_inputs
+set_input_delay {*}$axi_timing -min 0.0 $axi_inputs
+set_output_delay {*}$axi_timing -max 9.5 $axi_outputs
+set_output_delay {*}$axi_timing -min 0.0 $axi_outputs
 
 # rst_n is asserted asynchronously and released through a synchronizer in
 # each domain, so it has no clocked budget. Its delay is bounded to one clk

@@ -36,14 +36,12 @@ modes = ["func"]
 input_ns = [0.0, 3.5]
 output_ns = [0.0, 3.5]
 
-# budgets in shift mode follow the functional ones, the AXI port against
-# the clock pin as in the functional mode
+# budgets in shift mode follow the functional ones
 [[timing.port]]
 name = "s_axi_*"
 modes = ["shift"]
 input_ns = [0.0, 9.5]
 output_ns = [0.0, 9.5]
-against = "pin"
 
 [[timing.port]]
 name = "*"
