@@ -40,3 +40,5 @@ top-route-1,brookite_dpd,detailed route,-1.112,-21.554,-0.125,,0,,108059,"first 
 top-route-2,brookite_dpd,detailed route,-0.047,,0.050,,0,,,"detailed route of top-groute-2: 0 router markers, 1 antenna net (a clock leaf), unrouted 0; slack after the stage repair on its extraction (before the last route)"
 top-final-1,brookite_dpd,final,-3.838,-2235.058,-0.039,,0,1607270,108558,"final extraction of top-route-2: unextracted buffers of the last repairs (single strength, footprint-locked) drive long channel wires; latest clock 5.56 ns"
 top-whole-1,brookite_dpd,sign-off,-3.838,-2235,-3.258,,0,1607300,,"whole signoff run of top-final-1: FAIL; DRC and LVS clean; netlist checks not run (SRAM clock buffer and net share names); shift-mode register file clock 7.45 ns (tree delay buffers on the test clock mux)"
+tile-whole-2,brookite_tile,sign-off,0.291,,0.046,,0,506294,,"whole signoff run of the tile database of tile-route-5 again, after top RTL changes that its configuration also reads: PASS"
+top-eco-1,brookite_dpd,final,-0.651,-139.908,0.001,,0,1609021,108733,"ECO stage on top-route-2 (two rounds on the extraction, clk port buffer at the pin, test clock delay buffers removed) and its final extraction; latency 3.21 to 5.04 ns; 1 antenna net"
