@@ -42,3 +42,4 @@ top-final-1,brookite_dpd,final,-3.838,-2235.058,-0.039,,0,1607270,108558,"final 
 top-whole-1,brookite_dpd,sign-off,-3.838,-2235,-3.258,,0,1607300,,"whole signoff run of top-final-1: FAIL; DRC and LVS clean; netlist checks not run (SRAM clock buffer and net share names); shift-mode register file clock 7.45 ns (tree delay buffers on the test clock mux)"
 tile-whole-2,brookite_tile,sign-off,0.291,,0.046,,0,506294,,"whole signoff run of the tile database of tile-route-5 again, after top RTL changes that its configuration also reads: PASS"
 top-eco-1,brookite_dpd,final,-0.651,-139.908,0.001,,0,1609021,108733,"ECO stage on top-route-2 (two rounds on the extraction, clk port buffer at the pin, test clock delay buffers removed) and its final extraction; latency 3.21 to 5.04 ns; 1 antenna net"
+top-whole-2,brookite_dpd,sign-off,-0.651,-139.9,0.001,,0,1609000,,"whole signoff run of top-eco-1: FAIL (only on pending rows that it closed); open: setup, electrical, antenna, size, netlist checks (configuration entries added after it); DRC and LVS clean; IR 0.142%"
