@@ -63,7 +63,7 @@ $(BUILD)/$(2)/stamps/$(3).sha: FORCE $(5) $(4) flow/$(1)/settings.tcl $(COMMON_T
 
 $(BUILD)/$(2)/$(3).odb: $(BUILD)/$(2)/stamps/$(3).sha
 	@mkdir -p $(BUILD)/$(2)/logs
-	LEVEL=$(1) THREADS=$(THREADS) STAGE_SOURCE=$(firstword $(5)) openroad -no_init -threads $(THREADS) -exit $(4) 2>&1 | tee $(BUILD)/$(2)/logs/$(3).log > /dev/null
+	LEVEL=$(1) THREADS=$(THREADS) STAGE=$(3) STAGE_SOURCE=$(firstword $(5)) openroad -no_init -threads $(THREADS) -exit $(4) 2>&1 | tee $(BUILD)/$(2)/logs/$(3).log > /dev/null
 	@test -f $$@
 endef
 
@@ -89,7 +89,7 @@ $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.odb $(3)
 endef
 
 TILE_VIEWS := $(addprefix $(BUILD)/$(TILE)/views/$(TILE),.lef _slow.lib _typ.lib _fast.lib)
-LATE_TCL := flow/common/antenna_repair.tcl flow/common/clock_balance.tcl flow/common/fence_members.tcl flow/common/check_supplies.tcl flow/common/report_stage.tcl flow/common/rebuffer_chains.tcl
+LATE_TCL := flow/common/antenna_repair.tcl flow/common/clock_balance.tcl flow/common/fence_members.tcl flow/common/check_supplies.tcl flow/common/report_stage.tcl flow/common/rebuffer_chains.tcl flow/common/wire_corners.tcl
 
 $(eval $(call synthesis,tile,$(TILE),$(TILE_RTL)))
 $(eval $(call stage,tile,$(TILE),2_floorplan,flow/tile/floorplan.tcl,$(BUILD)/$(TILE)/1_synth.v))
@@ -116,8 +116,9 @@ $(eval $(call stage,top,$(TOP),4_cts,flow/common/cts.tcl,$(BUILD)/$(TOP)/3_place
 $(eval $(call stage,top,$(TOP),5_1_groute,flow/common/global_route.tcl,$(BUILD)/$(TOP)/4_cts.odb flow/common/route_setup.tcl $(LATE_TCL)))
 $(eval $(call stage,top,$(TOP),5_groute,flow/common/global_route_repair.tcl,$(BUILD)/$(TOP)/5_1_groute.odb flow/common/route_setup.tcl $(LATE_TCL)))
 $(eval $(call stage,top,$(TOP),5_route,flow/common/detail_route.tcl,$(BUILD)/$(TOP)/5_groute.odb $(LATE_TCL)))
-$(eval $(call stage,top,$(TOP),5_eco,flow/common/eco.tcl,$(BUILD)/$(TOP)/5_route.odb flow/common/extract.tcl $(LATE_TCL)))
-$(eval $(call stage,top,$(TOP),6_final,flow/common/final.tcl,$(BUILD)/$(TOP)/5_eco.odb $(LATE_TCL)))
+$(eval $(call stage,top,$(TOP),5_eco,flow/common/eco.tcl,$(BUILD)/$(TOP)/5_route.odb flow/top/eco.tcl flow/common/extract.tcl $(LATE_TCL)))
+$(eval $(call stage,top,$(TOP),5_closure,flow/common/eco.tcl,$(BUILD)/$(TOP)/5_eco.odb flow/top/closure.tcl flow/common/extract.tcl $(LATE_TCL)))
+$(eval $(call stage,top,$(TOP),6_final,flow/common/final.tcl,$(BUILD)/$(TOP)/5_closure.odb $(LATE_TCL)))
 $(eval $(call stream,$(TOP),$(SRAM_LEFS) $(BUILD)/$(TILE)/views/$(TILE).lef,$(SRAM_GDS) $(BUILD)/$(TILE)/6_final.gds))
 
 # tile views for the top, each in a session of its own. The top's stages
@@ -164,7 +165,7 @@ tile-gds: $(BUILD)/$(TILE)/6_final.gds
 tile-final-picture: runs/$(TILE)_final.png
 
 .PHONY: top-synth top-floorplan top-scan top-pdn top-gplace top-stitch top-place top-picture
-.PHONY: top-cts top-groute top-route top-eco top-final top-gds top-final-picture
+.PHONY: top-cts top-groute top-route top-eco top-closure top-final top-gds top-final-picture
 top-synth: $(BUILD)/$(TOP)/1_synth.v
 top-floorplan: $(BUILD)/$(TOP)/2_floorplan.odb
 top-scan: $(BUILD)/$(TOP)/2_scan.odb
@@ -177,6 +178,7 @@ top-cts: $(BUILD)/$(TOP)/4_cts.odb
 top-groute: $(BUILD)/$(TOP)/5_groute.odb
 top-route: $(BUILD)/$(TOP)/5_route.odb
 top-eco: $(BUILD)/$(TOP)/5_eco.odb
+top-closure: $(BUILD)/$(TOP)/5_closure.odb
 top-final: $(BUILD)/$(TOP)/6_final.odb
 top-gds: $(BUILD)/$(TOP)/6_final.gds
 top-final-picture: runs/$(TOP)_final.png

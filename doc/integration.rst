@@ -98,10 +98,14 @@ after the edge and that the neighbour's own path covers its hold time. Inputs
 are modelled as driven by ``sg13g2_buf_2`` and outputs as loaded with 10 fF.
 
 The ``cap_`` and ``coef_`` budgets hold in the chip only if the block's mean
-arrival equals the neighbours' 5.1 ns. The block's port registers are
-therefore clocked toward 5.1 ns, and the project times these ports against an
-outside clock of 5.1 ns latency at the slow corner and the matching latency at
-the fast corner. This check stays open until the clock tree exists.
+arrival equals the neighbours' 5.1 ns. The block's tree reaches its registers
+earlier (a mean of 3.89 ns at the slow corner), and sign-off keeps the port
+registers within 0.5 ns of that mean, so they stay on the register tree.
+Instead the port paths carry the difference. The closing ECO repairs them
+against two outside clocks as well as the SDC: one at 5.2 ns launches the
+inputs for setup, and one at the fast corner's equivalent of 5.1 ns plus
+0.1 ns captures the outputs for hold. ``make port-neighbours`` times the
+ports against neighbours at 5.1 ns on the final database.
 
 The scan ports are timed in the ``shift`` mode only, on ``clk`` at 40 ns.
 ``scan_en`` and ``scan_mode`` are static in functional mode.

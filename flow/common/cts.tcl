@@ -212,25 +212,7 @@ set ::clock_tree_built 1
 source flow/common/constraints.tcl
 set_propagated_clock [all_clocks]
 
-# The platform's wire values are nominal. Sign-off extracts the slow corner
-# with 12% more capacitance and the fast corner with 12% less, so repair
-# estimates each corner with its own values. A level that names a layer for
-# its clock wires keeps that layer's values on the clock.
-set rc_file [open $platform_dir/setRC.tcl]
-set scaled 0
-foreach line [split [read $rc_file] \n] {
-  if {![regexp {^(set_layer_rc|set_wire_rc) (.*) -capacitance (\S+)$} $line -> command options capacitance]} continue
-  if {[string match "-clock *" $options] && [info exists clock_wire_layer]} continue
-  foreach {corner factor} {slow 1.12 fast 0.88} {
-    $command {*}$options -capacitance [expr {$capacitance * $factor}] -corner $corner
-  }
-  incr scaled
-}
-close $rc_file
-if {!$scaled} {
-  puts "Error: no wire capacitance found in $platform_dir/setRC.tcl"
-  exit 1
-}
+source flow/common/wire_corners.tcl
 estimate_parasitics -placement
 
 source flow/common/clock_balance.tcl

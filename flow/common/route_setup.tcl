@@ -6,22 +6,7 @@ source flow/common/constraints.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# each corner's wire capacitance as sign-off extracts it
-set rc_file [open $platform_dir/setRC.tcl]
-set scaled 0
-foreach line [split [read $rc_file] \n] {
-  if {![regexp {^(set_layer_rc|set_wire_rc) (.*) -capacitance (\S+)$} $line -> command options capacitance]} continue
-  if {[string match "-clock *" $options] && [info exists clock_wire_layer]} continue
-  foreach {corner factor} {slow 1.12 fast 0.88} {
-    $command {*}$options -capacitance [expr {$capacitance * $factor}] -corner $corner
-  }
-  incr scaled
-}
-close $rc_file
-if {!$scaled} {
-  puts "Error: no wire capacitance found in $platform_dir/setRC.tcl"
-  exit 1
-}
+source flow/common/wire_corners.tcl
 
 # Metal2 carries most pin access and Metal3 the rest, so both keep spare
 # tracks for the detailed router.
