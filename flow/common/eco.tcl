@@ -48,16 +48,10 @@ proc extract_corners {} {
   set ::env(EXTRACT_DB) $build_dir/${eco_stage}_extract.odb
   set ::env(EXTRACT_PREFIX) $build_dir/$eco_stage
   exec openroad -no_init -threads $::env(THREADS) -exit flow/common/extract.tcl >@ stdout 2>@ stderr
-  read_parasitics
+  read_extraction
 }
-
-# The estimator refuses to repair after database edits that it has not seen
-# (EST-0104), so every net is estimated afresh before the extraction is read.
-proc read_parasitics {} {
-  global build_dir eco_stage eco_estimates
-  if {$eco_estimates} {
-    estimate_parasitics -placement
-  }
+proc read_extraction {} {
+  global build_dir eco_stage
   foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/${eco_stage}_$corner.spef
   }
@@ -131,14 +125,19 @@ while 1 {
   remove_fillers
   global_route -start_incremental
   if {$round == 1 && $eco_edits_first} {
-    set edited [net_pins]
     eco_edits
-    read_parasitics
+  }
 
-    # the extraction's wires of a net that the edits changed are stale
+  # The estimator refuses to repair after database edits that it has not
+  # seen (EST-0104), the removal of the fillers among them. Every net is
+  # estimated afresh and the extraction read again, and a net that the edits
+  # changed keeps its estimate, since its extracted wires are stale.
+  if {$eco_estimates} {
+    estimate_parasitics -placement
+    read_extraction
     set estimated 0
     dict for {name net_pin_list} [net_pins] {
-      if {[dict exists $edited $name] && [dict get $edited $name] eq $net_pin_list} continue
+      if {[dict exists $pins $name] && [dict get $pins $name] eq $net_pin_list} continue
       est::estimate_parasitic_net [sta::find_net $name]
       incr estimated
     }
