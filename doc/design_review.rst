@@ -146,12 +146,14 @@ others are flow runs.
        a ``coef_`` output 1.1 ns of hold slack in the chip, while sign-off
        passes.
      - serious
-     - The port registers' clock is delayed toward 5.1 ns within the cap. A
-       timing check of the project's own times these ports against an outside
-       clock of 5.1 ns latency at the slow corner and the matching latency at
-       the fast corner. On the first usable tree of the top it passes at the
-       slow corner and misses input hold by 0.127 ns at the fast corner, so
-       the finding stays open.
+     - Sign-off keeps registers on port paths within 0.5 ns of the mean
+       arrival, so the port registers stay on the register tree and the port
+       paths take up the difference: the closing ECO repairs them against
+       outside clocks of 5.2 ns (input setup) and of the fast corner's
+       equivalent of 5.1 ns plus 0.1 ns (output hold). A timing check of the
+       project's own times these ports against an outside clock of 5.1 ns
+       latency at the slow corner and the matching latency at the fast
+       corner.
      - ``make port-neighbours`` (top-cts-2), routed timing at both corners
    * - **R19.** Architecture change: the boundary unit is no longer a stall
        cause, and the loop side's copy loads from the same causes as every
