@@ -99,7 +99,7 @@ are modelled as driven by ``sg13g2_buf_2`` and outputs as loaded with 10 fF.
 
 The ``cap_`` and ``coef_`` budgets hold in the chip only if the block's mean
 arrival equals the neighbours' 5.1 ns. The block's tree reaches its registers
-earlier (a mean of 3.89 ns at the slow corner), and sign-off keeps the port
+earlier (a mean of 3.88 ns at the slow corner in top-closure-1), and sign-off keeps the port
 registers within 0.5 ns of that mean, so they stay on the register tree.
 Instead the port paths carry the difference. The closing ECO repairs them
 against two outside clocks as well as the SDC: one at 5.2 ns launches the
