@@ -13,11 +13,13 @@ set block [ord::get_db_block]
 # Each ECO stage keeps its own edits in flow/LEVEL/NAME.tcl (5_eco reads
 # eco.tcl), with eco_rounds, the proc eco_edits for the first round and
 # eco_edits_first, which runs them ahead of the repair. A buffer added in
-# one round has its wires extracted in the next.
+# one round has its wires extracted in the next. A stage with eco_repair 0
+# makes its own edits only.
 set eco_stage $::env(STAGE)
 set eco_name [regsub {^[0-9]+_} $eco_stage {}]
 set eco_edits_first 0
 set eco_estimates 0
+set eco_repair 1
 source flow/$level/$eco_name.tcl
 
 # With eco_estimates, a net that the repair changes is estimated from its
@@ -94,6 +96,33 @@ proc clock_pin_buffer {iterm prefix} {
   return $buffer
 }
 
+# A driver that is too weak for its wire takes the next drive strength of
+# its cell, or else a buffer beside its output pin, which takes its loads.
+proc stronger_drive {iterm prefix} {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {![[$inst getMaster] isBlock] && [regexp {^(.*_)(\d+)$} $master -> family size]} {
+    foreach next {2 4 8 16} {
+      if {$next > $size && [[ord::get_db] findMaster $family$next] ne "NULL"} {
+        $inst swapMaster [[ord::get_db] findMaster $family$next]
+        return "$master to $family$next"
+      }
+    }
+  }
+  set net [$iterm getNet]
+  set loads [lsearch -all -inline -not -exact [$net getITerms] $iterm]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [$inst getLocation] x y
+  }
+  lassign [new_buffer sg13g2_buf_4 $prefix $net $x $y] buffer buffered
+  foreach load $loads {
+    $load disconnect
+    $load connect $buffered
+  }
+  return "($master) buffered beside the pin"
+}
+
 # pins of each signal and clock net
 proc net_pins {} {
   global block
@@ -143,9 +172,11 @@ while 1 {
     }
     puts "$estimated nets changed by the edits estimated from their placement"
   }
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-  repair_timing -hold -hold_margin $hold_margin
+  if {$eco_repair} {
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+    repair_timing -hold -hold_margin $hold_margin
+  }
   if {$round == 1 && !$eco_edits_first} {
     eco_edits
   }

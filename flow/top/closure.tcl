@@ -2,33 +2,7 @@ set eco_rounds 2
 set eco_edits_first 1
 set eco_estimates 1
 
-# The capture and coefficient neighbours see clk at the insertion limit,
-# while budgets in the SDC count from this block's mean arrival, 1.2 ns
-# earlier (port-neighbours on top-eco-1). The repair meets both: a virtual
-# clock at the limit launches the inputs, and one at the fast corner's
-# equivalent plus a margin captures the outputs for hold. OpenSTA has one
-# latency for both corners, so the output clock is set for the fast corner,
-# whose hold fix is about twice as long at the slow one.
-set neighbour_latency 5.1
-set neighbour_margin 0.1
-proc neighbour_clocks {} {
-  global neighbour_latency neighbour_margin
-  set mean_slow [mean_clock_arrival clk slow]
-  set mean_fast [mean_clock_arrival clk fast]
-  set period [get_property [get_clocks clk] period]
-  set input_latency [expr {$neighbour_latency + $neighbour_margin}]
-  set output_latency [expr {$neighbour_latency * $mean_fast / $mean_slow + $neighbour_margin}]
-  create_clock -name neighbour_in -period $period
-  create_clock -name neighbour_out -period $period
-  set_clock_latency $input_latency [get_clocks neighbour_in]
-  set_clock_latency $output_latency [get_clocks neighbour_out]
-  set_clock_uncertainty -setup 0.26 [get_clocks {neighbour_in neighbour_out}]
-  set_clock_uncertainty -hold 0.05 [get_clocks {neighbour_in neighbour_out}]
-  set_input_delay -clock neighbour_in -max 3.5 -add_delay [get_ports {cap_valid cap_obs[*] cap_pd[*] coef_ready}]
-  set_output_delay -clock neighbour_out -min 0.0 -add_delay [get_ports {cap_ready coef_valid coef_index[*] coef_data[*]}]
-  puts [format "neighbour clocks: inputs from %.3f ns, outputs held to %.3f ns (mean arrival %.3f slow, %.3f fast)" \
-    $input_latency $output_latency $mean_slow $mean_fast]
-}
+source flow/top/neighbours.tcl
 
 # The chain order put the cfg_clk reset synchronizer's second stage ahead of
 # its first, which then fed a lockup latch as well as the second stage, and
@@ -133,33 +107,7 @@ proc capacitance_leftovers {} {
     if {$inst in $mended} continue
     lappend mended $inst
     incr count
-    set master [[$inst getMaster] getName]
-    set larger ""
-    if {![[$inst getMaster] isBlock] && [regexp {^(.*_)(\d+)$} $master -> family size]} {
-      foreach next {2 4 8 16} {
-        if {$next > $size && [[ord::get_db] findMaster $family$next] ne "NULL"} {
-          set larger $family$next
-          break
-        }
-      }
-    }
-    if {$larger ne ""} {
-      $inst swapMaster [[ord::get_db] findMaster $larger]
-      puts "capacitance: [$inst getName] $master to $larger"
-      continue
-    }
-    set net [$iterm getNet]
-    set loads [lsearch -all -inline -not -exact [$net getITerms] $iterm]
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-      lassign [$inst getLocation] x y
-    }
-    lassign [new_buffer sg13g2_buf_4 capacitance_buffer $net $x $y] buffer buffered
-    foreach load $loads {
-      $load disconnect
-      $load connect $buffered
-    }
-    puts "capacitance: $name ($master) buffered beside the pin"
+    puts "capacitance: $name [stronger_drive $iterm capacitance_buffer]"
   }
   puts "capacitance: $count drivers mended"
 }
