@@ -85,8 +85,9 @@ proc unannotated_drivers {name} {
         set object [get_ports -quiet $driver]
         set net [get_nets -quiet $driver]
       }
+      # an unconnected output pin reads back as the net NULL
       if {[llength $object]} {
-        if {![llength $net]} continue
+        if {![llength $net] || $net eq "NULL"} continue
         set others [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
         if {$others <= 0} continue
       }
