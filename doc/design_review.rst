@@ -150,7 +150,9 @@ others are flow runs.
        arrival, so the port registers stay on the register tree and the port
        paths take up the difference: the closing ECO repairs them against
        outside clocks of 5.2 ns (input setup) and of the fast corner's
-       equivalent of 5.1 ns plus 0.1 ns (output hold). A timing check of the
+       equivalent of 5.1 ns plus 0.1 ns (output hold), and the finishing
+       ECO adds delay cells where the extraction still shows an output hold
+       miss. A timing check of the
        project's own times these ports against an outside clock of 5.1 ns
        latency at the slow corner and the matching latency at the fast
        corner.

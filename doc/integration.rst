@@ -104,8 +104,12 @@ registers within 0.5 ns of that mean, so they stay on the register tree.
 Instead the port paths carry the difference. The closing ECO repairs them
 against two outside clocks as well as the SDC: one at 5.2 ns launches the
 inputs for setup, and one at the fast corner's equivalent of 5.1 ns plus
-0.1 ns captures the outputs for hold. ``make port-neighbours`` times the
-ports against neighbours at 5.1 ns on the final database.
+0.1 ns captures the outputs for hold. The finishing ECO then times the
+outputs on the extraction alone and puts delay cells ahead of the port
+buffer of any output still short of hold at either corner, because the
+repair's placement estimates read some of them as met. ``make
+port-neighbours`` times the ports against neighbours at 5.1 ns on the final
+database.
 
 The scan ports are timed in the ``shift`` mode only, on ``clk`` at 40 ns.
 ``scan_en`` and ``scan_mode`` are static in functional mode.
