@@ -156,7 +156,7 @@ others are flow runs.
        project's own times these ports against an outside clock of 5.1 ns
        latency at the slow corner and the matching latency at the fast
        corner.
-     - ``make port-neighbours`` (top-cts-2, top-closure-1), routed timing at both corners
+     - ``make port-neighbours`` (top-cts-2, top-closure-1, top-finish-1), routed timing at both corners
    * - **R19.** Architecture change: the boundary unit is no longer a stall
        cause, and the loop side's copy loads from the same causes as every
        other copy. Against the R2 cases, a pivot held by a frozen tile meets a

@@ -46,3 +46,4 @@ top-whole-2,brookite_dpd,sign-off,-0.651,-139.9,0.001,,0,1609000,,"whole signoff
 top-closure-1,brookite_dpd,final,-0.219,-0.568,0.016,,0,1612357,109000,"closing ECO stage on top-eco-1 (neighbour clocks for the repair, reset synchronizer chain order, clock pin antenna buffer, capacitance drivers, reset net repeaters, placement estimates for changed nets) and its final extraction; latency 3.21 to 5.03 ns; 0 antenna nets; two earlier attempts stopped on EST-0104"
 top-whole-3,brookite_dpd,sign-off,-0.219,-0.568,0.016,,0,1612400,,"whole signoff run of top-closure-1: FAIL; open: setup (7 endpoints) and size; crossings, antenna and electrical pass (pending rows removed); DRC and LVS clean; IR 0.142%; power 291.3 mW"
 top-finish-1,brookite_dpd,final,0.029,0.000,0.016,,0,1612051,108948,"finishing ECO stage on top-closure-1, timed on the extraction only (70 rebuffers that only delayed removed, 17 slow drivers upsized or buffered, 6 delay cells on 3 coef_data outputs) and its final extraction; latency 3.20 to 5.03 ns; 0 antenna nets; port-neighbours passes; first attempt stopped on STA-0341 after its figures"
+top-whole-4,brookite_dpd,sign-off,0.029,0.000,0.016,,0,1612051,,"whole signoff run of top-finish-1: FAIL only on the pending slack row (removed); open: size; every timing, electrical, antenna and crossing item passes; DRC and LVS clean; IR 0.142%; power 291.3 mW"
