@@ -89,17 +89,26 @@ proc clock_pin_buffer {iterm prefix} {
   return $buffer
 }
 
-# A driver that is too weak for its wire takes the next drive strength of
-# its cell, or else a buffer beside its output pin, which takes its loads.
-proc stronger_drive {iterm prefix} {
+# A driver that is too weak for its wire takes the smallest drive strength
+# of its cell that brings its output transition to transition ns, or else a
+# buffer beside its output pin, which takes its loads. One size a round was
+# too little for the route stage's single-drive repair buffers, which drive
+# 0.5 pF of channel wire at 3.2 ns (clean-2).
+proc stronger_drive {pin prefix transition} {
+  set iterm [sta::sta_to_db_pin $pin]
   set inst [$iterm getInst]
   set master [[$inst getMaster] getName]
   if {![[$inst getMaster] isBlock] && [regexp {^(.*_)(\d+)$} $master -> family size]} {
+    set sized ""
     foreach next {2 4 8 16} {
-      if {$next > $size && [[ord::get_db] findMaster $family$next] ne "NULL"} {
-        $inst swapMaster [[ord::get_db] findMaster $family$next]
-        return "$master to $family$next"
-      }
+      set candidate [[ord::get_db] findMaster $family$next]
+      if {$next <= $size || $candidate eq "NULL"} continue
+      $inst swapMaster $candidate
+      set sized $family$next
+      if {[get_property $pin slew_max] <= $transition} break
+    }
+    if {$sized ne ""} {
+      return [format "%s to %s, %.3f ns" $master $sized [get_property $pin slew_max]]
     }
   }
   set net [$iterm getNet]

@@ -4,8 +4,8 @@ set eco_rounds 2
 # single-drive gates (o21ai_1) that drive a 0.06 to 0.08 pF wire into the
 # multiplier, with a 0.9 to 1.2 ns output transition (top-closure-1). A
 # gate on a path short of the setup margin whose output transition is above
-# slow_transition takes the next drive strength of its cell, or else a buffer
-# beside its output, which then drives the wire.
+# slow_transition takes a stronger drive of its cell, or else a buffer beside
+# its output, which then drives the wire.
 set slow_transition 0.5
 set slow_path_count 200
 proc slow_drivers {} {
@@ -19,14 +19,14 @@ proc slow_drivers {} {
       if {[get_property $pin direction] ne "output" || [get_property $pin is_hierarchical]} continue
       if {[get_property $pin slew_max] <= $slow_transition} continue
       set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm eq "NULL" || $iterm in $drivers} continue
+      if {$iterm eq "NULL" || $pin in $drivers} continue
       set master [[$iterm getInst] getMaster]
       if {[$master isSequential] || [$master isBlock]} continue
-      lappend drivers $iterm
+      lappend drivers $pin
     }
   }
-  foreach iterm $drivers {
-    puts "slow drivers: [$iterm getName] [stronger_drive $iterm slow_driver_buffer]"
+  foreach pin $drivers {
+    puts "slow drivers: [get_full_name $pin] [stronger_drive $pin slow_driver_buffer $slow_transition]"
   }
   puts "slow drivers: [llength $drivers] gates"
   return [llength $drivers]
@@ -102,25 +102,73 @@ proc report_pin {name} {
   return $pins
 }
 
-# Drivers over their capacitance limit after routing take the next drive
-# strength of their cell, or else a buffer beside the pin, as a macro output
-# does. The resizer left these six, and the slew of two reset nets that
-# cross the die (top-whole-2).
+# Drivers over their capacitance limit after routing take a stronger drive
+# of their cell, or else a buffer beside the pin, as a macro output does.
+# The resizer left these six, and the slew of two reset nets that cross the
+# die (top-whole-2).
 proc capacitance_leftovers {} {
-  global block
+  global block slow_transition
   tee -quiet -variable report {report_check_types -max_capacitance -violators}
   set count 0
   set mended {}
   foreach line [split $report \n] {
     if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} continue
-    set iterm [sta::sta_to_db_pin [report_pin $name]]
-    set inst [$iterm getInst]
+    set pin [report_pin $name]
+    set inst [[sta::sta_to_db_pin $pin] getInst]
     if {$inst in $mended} continue
     lappend mended $inst
     incr count
-    puts "capacitance: $name [stronger_drive $iterm capacitance_buffer]"
+    puts "capacitance: $name [stronger_drive $pin capacitance_buffer $slow_transition]"
   }
   puts "capacitance: $count drivers mended"
+  return $count
+}
+
+# The route stage's antenna diodes come after its repair, so a diode can be
+# a driver's ninth load against the fanout limit of 8 (clean-2). A driver
+# over the limit keeps its nearest loads, and the rest go to buffers of their
+# own, each placed among its loads.
+set fanout_buffer_cell sg13g2_buf_4
+proc fanout_splits {} {
+  global block fanout_buffer_cell
+  tee -quiet -variable report {report_check_types -max_fanout -violators}
+  set count 0
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s+(\d+)\s+(\d+)\s+(-\d+\s+)?\(VIOLATED\)} $line -> name limit fanout]} continue
+    set driver [sta::sta_to_db_pin [report_pin $name]]
+    set net [$driver getNet]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver || ![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y]
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set fanout [expr {[llength $loads] + [llength [$net getBTerms]]}]
+
+    # each buffer takes one place of a kept load
+    set buffers 1
+    while {$fanout - ($limit - $buffers) > $buffers * $limit} {
+      incr buffers
+    }
+    set moved [lrange $loads [expr {$limit - $buffers - [llength [$net getBTerms]]}] end]
+    for {set group 0} {$group < $buffers} {incr group} {
+      set members [lrange $moved [expr {$group * $limit}] [expr {($group + 1) * $limit - 1}]]
+      if {![llength $members]} break
+      set x [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / double([llength $members]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 3}]] / double([llength $members]))}]
+      lassign [new_buffer $fanout_buffer_cell fanout_buffer $net $x $y] buffer buffered
+      foreach member $members {
+        set iterm [lindex $member 1]
+        $iterm disconnect
+        $iterm connect $buffered
+      }
+    }
+    puts "fanout: $name $fanout loads, [llength $moved] moved to $buffers buffers"
+    incr count
+  }
+  puts "fanout: $count drivers split"
   return $count
 }
 
@@ -260,6 +308,7 @@ proc clock_antenna_buffers {} {
 proc eco_edits {} {
   dict incr ::eco_edit_counts setup [slow_drivers]
   dict incr ::eco_edit_counts electrical [capacitance_leftovers]
+  dict incr ::eco_edit_counts electrical [fanout_splits]
   dict incr ::eco_edit_counts electrical [slew_repeaters]
   dict incr ::eco_edit_counts electrical [clock_pin_buffers]
   dict incr ::eco_edit_counts antenna [clock_antenna_buffers]
