@@ -90,16 +90,17 @@ proc clock_pin_buffer {iterm prefix} {
 }
 
 # A driver that is too weak for its wire takes the smallest drive strength
-# of its cell that brings its output transition to transition ns, or else a
-# buffer beside its output pin, which takes its loads. One size a round was
-# too little for the route stage's single-drive repair buffers, which drive
-# 0.5 pF of channel wire at 3.2 ns (clean-2).
+# of its cell that brings its output transition to transition ns. One size a
+# round was too little for the route stage's single-drive repair buffers,
+# which drive 0.5 pF of channel wire at 3.2 ns (clean-2). A driver that
+# stays slower, such as nand2_2 on 0.43 pF at 2.1 ns, or a macro output, gets
+# a buffer beside its output pin, which takes its loads.
 proc stronger_drive {pin prefix transition} {
   set iterm [sta::sta_to_db_pin $pin]
   set inst [$iterm getInst]
   set master [[$inst getMaster] getName]
+  set sized $master
   if {![[$inst getMaster] isBlock] && [regexp {^(.*_)(\d+)$} $master -> family size]} {
-    set sized ""
     foreach next {2 4 8 16} {
       set candidate [[ord::get_db] findMaster $family$next]
       if {$next <= $size || $candidate eq "NULL"} continue
@@ -107,8 +108,9 @@ proc stronger_drive {pin prefix transition} {
       set sized $family$next
       if {[get_property $pin slew_max] <= $transition} break
     }
-    if {$sized ne ""} {
-      return [format "%s to %s, %.3f ns" $master $sized [get_property $pin slew_max]]
+    set slew [get_property $pin slew_max]
+    if {$slew <= $transition} {
+      return [format "%s to %s, %.3f ns" $master $sized $slew]
     }
   }
   set net [$iterm getNet]
@@ -117,12 +119,12 @@ proc stronger_drive {pin prefix transition} {
   if {!$found} {
     lassign [$inst getLocation] x y
   }
-  lassign [new_buffer sg13g2_buf_4 $prefix $net $x $y] buffer buffered
+  lassign [new_buffer sg13g2_buf_8 $prefix $net $x $y] buffer buffered
   foreach load $loads {
     $load disconnect
     $load connect $buffered
   }
-  return "($master) buffered beside the pin"
+  return "($sized) buffered beside the pin"
 }
 
 # pins of each signal and clock net

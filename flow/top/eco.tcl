@@ -1,4 +1,7 @@
-set eco_rounds 2
+# Each round reroutes the nets that it edits, and a path that the last round
+# left alone can fail after it (u_pivot_chain_0 in clean-2). The stage stops
+# at the first clean round.
+set eco_rounds 3
 
 # The two cells in front of u_boundary/u_multiplier_1 on the worst paths are
 # single-drive gates (o21ai_1) that drive a 0.06 to 0.08 pF wire into the
