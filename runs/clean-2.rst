@@ -53,6 +53,22 @@ other cores beside these stages.
      - 3,192 s
      - 13
      - 362e0df
+   * - 5_route
+     - 3,844 s
+     - 13
+     - a78d327
+   * - 5_eco
+     - stopped in round 1 after about 60 min
+     - 13
+     - a78d327
+   * - 5_eco
+     - 6,596 s
+     - 13
+     - e6f7513
+   * - 6_final
+     - 256 s
+     - 13
+     - e6f7513
 
 The placement at 13 threads gave the figures of clean-1's at eight (setup
 -0.093 ns, TNS -0.770 ns, 97,319 cells, 1,402,791 um2).
@@ -80,3 +96,89 @@ setup -0.867 ns at the slow corner (a tile output into
 ``u_solve/pivot_data[29]``) and hold -0.106 ns at the fast, with ``clk``
 latency 3.45 to 5.10 ns. Those figures come from a tree whose SRAM clock
 pins were not fed again, and are not the rebuild's.
+
+Detailed route
+--------------
+
+The route stage ran at a78d327 (3,844 s, 13 threads). Its first detailed
+route ended with no marker, and the extraction after it read::
+
+    wns_slow_ns -1.403
+    tns_slow_ns -19.364
+    hold_fast_ns -0.167
+    latency_slow_min_ns 3.15
+    latency_slow_max_ns 5.00
+
+The worst paths run from ``u_tile_2/pv_valid`` through the pivot chain,
+where single-drive NAND gates drive 0.2 to 0.34 pF of channel wire at 1.2
+to 1.9 ns transition. The latest clock pin is ``u_bank_i_2``'s port A at
+5.00 ns, inside the 5.1 ns cap. The stage's repair on that extraction
+resized 15 cells and inserted 48 buffers for slew, fanout and capacitance,
+sized 93 cells for setup and inserted 439 hold buffers, and 3,245 nets were
+routed again. Two antenna rounds placed 69 and 3 diodes. The stage ended
+with no router marker, no antenna net and every net routed.
+
+ECO stage
+---------
+
+The ECO stage of a78d327 read on its first extraction (round 0)::
+
+    eco round 0: setup -4.234 ns, hold 0.002 ns, 74 electrical violations
+
+Every path of the worst 30 ran from ``u_control/bank_q`` into port A of
+``u_bank_i_3`` and ``u_bank_i_4``, through two buffers that the route
+stage's repair had inserted (``fanout25360``, ``fanout25359``). The repair
+timed them on nets that had no parasitics yet, so it chose ``sg13g2_buf_1``,
+and each drove 0.5 pF of channel wire at 3.2 ns transition. Seventeen more
+such buffers (``wire253xx``) broke the capacitance limit. The ECO's sizing
+took one drive strength a round, so ``buf_1`` became ``buf_2`` in round 1,
+and two rounds could not reach the drive that those wires need. Three
+drivers also had nine loads against a fanout limit of 8, counting antenna
+diodes that the route stage had placed after its repair, and the ECO had no
+edit for fanout.
+
+The stage was stopped in its first round, and e6f7513 changed the ECO in
+two ways. A weak driver now takes the smallest drive strength of its cell
+that brings its transition to 0.5 ns, and a driver over the fanout limit
+keeps its nearest loads and hands the rest to buffers placed among them. On
+the round-0 extraction, in a session of its own, the new sizing took
+``fanout25360`` and ``fanout25359`` to ``buf_8`` (0.348 and 0.329 ns) and
+the worst path from -4.234 to +0.220 ns.
+
+The cause is the route stage's repair, which inserts buffers on nets that
+have no extracted wire yet (EST-0027). It was not changed, because that
+would run the route stage again.
+
+The ECO stage then ran again at e6f7513 (6,596 s with its two rounds, 13
+threads)::
+
+    eco round 0: setup -4.234 ns, hold 0.002 ns, 74 electrical violations
+    eco round 1: setup -0.432 ns, hold -0.010 ns, 6 electrical violations
+    eco round 2: setup -0.400 ns, hold 0.029 ns, 0 electrical violations
+
+Round 1 sized 16 slow drivers and 20 drivers over their capacitance limit,
+split 3 drivers over the fanout limit, repeated 2 reset nets and buffered
+3 register clock pins, and 569 nets were routed again. Round 2 sized or
+buffered 52 slow drivers, mended 2 capacitance drivers, split one fanout
+again (a new diode had made it nine loads) and gave ``coef_data[35]`` one
+delay cell for the neighbours' hold, and 493 nets were routed again.
+After round 2 one endpoint failed, ``u_solve/pivot_data[26]``, behind
+``u_pivot_chain_0/_165_`` (nand2_2 on 0.43 pF of wire at 2.1 ns), which
+neither round had edited. Round 2 had also sized several a21o gates to
+their largest drive and left them at 0.65 to 0.71 ns. The final stage
+(final-a) read::
+
+    wns_slow_ns -0.400
+    tns_slow_ns -0.400
+    hold_fast_ns -0.001
+    latency_slow_min_ns 3.16
+    latency_slow_max_ns 4.99
+    cells 108236
+
+with no router marker, no antenna net and every net routed. The latest
+clock pin is at 4.99 ns, inside the 5.1 ns cap. At 52d842a a driver that
+stays above 0.5 ns at its strongest size also gets a ``buf_8`` beside its
+pin, and a third round is allowed, since each round reroutes what it edits.
+On the round-2 extraction, in a session of its own, the new rule buffered
+``u_pivot_chain_0/_165_``; its effect needs the next route, so no figure is
+given for it here. The ECO stage started again at 52d842a.

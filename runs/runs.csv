@@ -64,3 +64,6 @@ clean-2-top-cts-a,brookite_dpd,clock tree,-0.179,-2.033,0.037,,,1558991,103504,"
 clean-2-top-cts,brookite_dpd,clock tree,-0.179,-2.033,0.037,,,1558749,103492,"clean rebuild at 362e0df, 13 threads: late tree buffers fed again (top-cts-7); latency 3.14 to 4.66 ns slow on placement estimates, against 3.11 to 5.16 in clean-1"
 clean-2-top-groute,brookite_dpd,global route,-0.363,-136.2,,0,,,,"clean rebuild at 362e0df: first global route session, estimated from the guides after repair; overflow 0"
 clean-2-top-groute-2,brookite_dpd,global route,-0.588,-14.181,-0.030,0,,1600471,107600,"clean rebuild at 362e0df: second global route session (antenna diodes 564/30/6/6/2), estimated from the guides after repair; clk latency 3.24 to 5.06 ns slow on the guides"
+clean-2-top-route,brookite_dpd,detailed route,-1.403,-19.364,-0.167,,0,1600471,107600,"clean rebuild at a78d327: extraction after the first detailed route, before the stage's repair; latency 3.15 to 5.00 ns slow; the stage ended with 0 router markers and 0 antenna nets"
+clean-2-top-eco-a,brookite_dpd,ECO,-4.234,,0.002,,,,,"ECO stage at a78d327, round 0 on the route's extraction: buf_1 repair buffers of the route stage on 0.5 pF wires; 74 electrical violations; stopped in round 1"
+final-a,brookite_dpd,final,-0.400,-0.400,-0.001,,0,1610035,108236,"clean rebuild: ECO stage at e6f7513 (two rounds, 0 electrical violations) and final extraction; one endpoint fails behind nand2_2 on 0.43 pF; latency 3.16 to 4.99 ns slow"
