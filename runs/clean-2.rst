@@ -97,6 +97,17 @@ setup -0.867 ns at the slow corner (a tile output into
 latency 3.45 to 5.10 ns. Those figures come from a tree whose SRAM clock
 pins were not fed again, and are not the rebuild's.
 
+Tile sign-off
+-------------
+
+At a78d327 the tile's whole run (``make signoff-tile`` on two cores beside
+the top's route) gave SIGNOFF PASS with 28 checks passed and the same
+figures as clean-1's (setup +0.313 ns, hold +0.047 ns), and a run with
+``--release`` gave SIGNOFF PASS with 29, the record among them::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS brookite_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+
 Detailed route
 --------------
 
