@@ -52,11 +52,28 @@ proc read_extraction {} {
   }
 }
 
+# The functional constraints hold the test ports constant, which hides the
+# scan enable's buffers from the electrical checks. Sign-off found one of
+# them over its capacitance limit in shift mode (final-a). The checks run
+# with the ports that the level lists in electrical_free_ports set free.
+proc electrical_report {checks} {
+  set ports {}
+  if {[info exists ::electrical_free_ports]} {
+    set ports [get_ports $::electrical_free_ports]
+    unset_case_analysis $ports
+  }
+  tee -quiet -variable report [list report_check_types {*}$checks -violators]
+  if {[llength $ports]} {
+    set_case_analysis 0 $ports
+  }
+  return $report
+}
+
 # slack and electrical violations
 proc eco_state {} {
   set setup [sta::worst_slack -max -scene slow]
   set hold [expr {min([sta::worst_slack -min -scene fast], [sta::worst_slack -min -scene slow])}]
-  tee -quiet -variable electrical {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  set electrical [electrical_report {-max_slew -max_capacitance -max_fanout}]
   set violations [regexp -all {\(VIOLATED\)} $electrical]
   return [list $setup $hold $violations]
 }

@@ -2,6 +2,7 @@
 # left alone can fail after it (u_pivot_chain_0 in clean-2). The stage stops
 # at the first clean round.
 set eco_rounds 3
+set electrical_free_ports {scan_en scan_mode}
 
 # The two cells in front of u_boundary/u_multiplier_1 on the worst paths are
 # single-drive gates (o21ai_1) that drive a 0.06 to 0.08 pF wire into the
@@ -43,10 +44,10 @@ proc slow_drivers {} {
 # time, while its setup slack stays above the setup margin.
 set port_delay_cell sg13g2_dlygate4sd3_1
 set port_delay_limit 4
-proc port_slack {port delay scene} {
-  set paths [find_timing_paths -to $port -path_delay $delay -scenes $scene]
+proc port_slack {port delay scene {side -to}} {
+  set paths [find_timing_paths $side $port -path_delay $delay -scenes $scene]
   if {![llength $paths]} {
-    puts "Error: no $delay path to [get_full_name $port] at $scene"
+    puts "Error: no $delay path $side [get_full_name $port] at $scene"
     exit 1
   }
   return [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
@@ -92,6 +93,63 @@ proc port_hold_cells {} {
   return $count
 }
 
+# The inputs' hold counts from the register nearest the mean clock arrival,
+# as in the SDC. Sign-off read cap_pd[16] at -0.005 ns at the fast corner
+# where the ECO's last round had read +0.029 ns or more (final-a), so an
+# input short of the hold margin gets delay cells behind its port buffer,
+# while its setup slack stays above the setup margin.
+proc input_hold_slack {port} {
+  return [expr {min([port_slack $port min slow -from], [port_slack $port min fast -from])}]
+}
+proc input_hold_cells {} {
+  global block port_delay_cell port_delay_limit setup_margin hold_margin
+  set count 0
+  foreach port [get_ports {cap_valid cap_obs[*] cap_pd[*] coef_ready}] {
+    set name [get_full_name $port]
+    set hold [input_hold_slack $port]
+    if {$hold >= $hold_margin} continue
+    set setup [port_slack $port max slow -from]
+    set buffer ""
+    foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+      if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq ""} {
+      puts "Error: no port buffer on $name"
+      exit 1
+    }
+    set cells 0
+    while {$hold < $hold_margin && $cells < $port_delay_limit} {
+      set output [[$buffer findITerm X] getNet]
+      set loads [lsearch -all -inline -not -exact [$output getITerms] [$buffer findITerm X]]
+      lassign [$buffer getLocation] x y
+      lassign [new_buffer $port_delay_cell input_hold $output $x $y] cell delayed
+      foreach load $loads {
+        $load disconnect
+        $load connect $delayed
+      }
+      if {[port_slack $port max slow -from] < $setup_margin} {
+        foreach load $loads {
+          $load disconnect
+          $load connect $output
+        }
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $delayed
+        break
+      }
+      set buffer $cell
+      incr cells
+      incr count
+      set hold [input_hold_slack $port]
+      set setup [port_slack $port max slow -from]
+    }
+    puts [format "input hold: %s %d cells, hold %.3f ns, setup %.3f ns" $name $cells $hold $setup]
+  }
+  puts "input hold: $count cells"
+  return $count
+}
+
 # a pin by the name that a report prints, brackets of instance names too
 proc report_pin {name} {
   set pins [get_pins -quiet $name]
@@ -111,7 +169,7 @@ proc report_pin {name} {
 # die (top-whole-2).
 proc capacitance_leftovers {} {
   global block slow_transition
-  tee -quiet -variable report {report_check_types -max_capacitance -violators}
+  set report [electrical_report -max_capacitance]
   set count 0
   set mended {}
   foreach line [split $report \n] {
@@ -134,7 +192,7 @@ proc capacitance_leftovers {} {
 set fanout_buffer_cell sg13g2_buf_4
 proc fanout_splits {} {
   global block fanout_buffer_cell
-  tee -quiet -variable report {report_check_types -max_fanout -violators}
+  set report [electrical_report -max_fanout]
   set count 0
   foreach line [split $report \n] {
     if {![regexp {^(\S+)\s+(\d+)\s+(\d+)\s+(-\d+\s+)?\(VIOLATED\)} $line -> name limit fanout]} continue
@@ -183,7 +241,7 @@ set repeater_cell sg13g2_buf_4
 set repeater_reach 700
 proc slew_repeaters {} {
   global block repeater_cell repeater_reach
-  tee -quiet -variable report {report_check_types -max_slew -violators}
+  set report [electrical_report -max_slew]
   set nets {}
   foreach line [split $report \n] {
     if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} continue
@@ -316,4 +374,5 @@ proc eco_edits {} {
   dict incr ::eco_edit_counts electrical [clock_pin_buffers]
   dict incr ::eco_edit_counts antenna [clock_antenna_buffers]
   dict incr ::eco_edit_counts hold [port_hold_cells]
+  dict incr ::eco_edit_counts hold [input_hold_cells]
 }
