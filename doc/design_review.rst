@@ -276,4 +276,21 @@ from three random start states and from all ones. Every one of them passed.
        without loads.
      - top-cts-7; ``make insertion-delay`` on the final top of clean-2
      - tree stage: latest 5.16 to 4.66 ns (now an SRAM pin), setup and hold unchanged;
-       extraction not run yet
+       final extraction of clean-2 (final-a): 3.16 to 4.99 ns
+   * - **R27.** Closure: the route stage's repair on its extraction inserted
+       ``sg13g2_buf_1`` buffers on nets that had no parasitics yet, and each
+       drove up to 0.5 pF of channel wire (setup -4.234 ns). The ECO sized
+       one step a round, left gates slow at their largest drive, had no
+       edit for fanout, checked electrical rules with the scan enable held
+       constant and repaired no input hold.
+     - serious
+     - The ECO sizes a weak driver to the drive that meets 0.5 ns in one
+       step and buffers it where none does, splits drivers over the fanout
+       limit, checks electrical rules with the test ports free, and gives
+       inputs short of the hold margin delay cells. The route stage's repair
+       itself is unchanged.
+     - clean-2 (final-a and the ECO stage after it); the top's whole run
+     - final-a: -4.234 to -0.400 ns on one endpoint, 0 electrical
+       violations in the flow; sign-off found one capacitance and three
+       hold misses, which the later changes address; their run has not
+       finished

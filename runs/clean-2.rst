@@ -192,4 +192,39 @@ stays above 0.5 ns at its strongest size also gets a ``buf_8`` beside its
 pin, and a third round is allowed, since each round reroutes what it edits.
 On the round-2 extraction, in a session of its own, the new rule buffered
 ``u_pivot_chain_0/_165_``; its effect needs the next route, so no figure is
-given for it here. The ECO stage started again at 52d842a.
+given for it here.
+
+Sign-off checks on final-a
+--------------------------
+
+While the ECO stage of 52d842a ran, ``signoff run --only`` with every
+layout and timing check except DRC (top-check-a, two cores) judged
+final-a with the configuration of 52d842a. It is no sign-off run, and the
+bench, coverage, mutant, gate-level and DRC checks were left out::
+
+    FAIL  electrical   18 of 19 items passed, 1685 s
+            fail capacitance/shift/slow_1p08V_125C: 1 pins over; worst fanout21802/X 620.1 fF (at most 600)
+    FAIL  slack        35 of 39 items passed, 1690 s
+            fail setup/func/slow_1p08V_125C: -0.40042 ns (at least 0), u_tile_2/pv_valid to u_solve/pivot_data[26]$_DFFE_PP_/D; 1 of 20853 endpoints miss
+            fail hold/func/fast_1p32V_m40C: -0.005254 ns (at least 0), cap_pd[16] to u_capture/sram_pd_write_data[16]$_DFFE_PP_/D; 1 of 20849 endpoints miss
+            fail hold/shift/fast_1p32V_m40C: -0.016913 ns (at least 0), cap_pd[16] to u_capture/sram_pd_write_data[16]$_DFFE_PP_/D; 1 of 30438 endpoints miss
+            fail output_hold/shift/fast_1p32V_m40C: -0.001878 ns (at least 0), u_registers/s_axi_rdata[16]$_DFFE_PN0P_/Q to s_axi_rdata[16]; 2 of 90 endpoints miss
+
+Size, structure, antenna (with the tile's antenna areas in its abstract),
+equivalence, crossings, placement, grid, power (291.5 mW), IR (0.142%), LVS,
+corners, parasitics, exceptions, clocks, constraints, SDC, macros, routing
+and levels passed. The goals check stopped on the bench figures that the
+run left out.
+
+``fanout21802`` is a ``sg13g2_buf_2`` in the scan-enable tree, which the
+functional constraints hold constant, so the ECO's checks never saw it.
+The input hold counts from the register nearest the mean clock arrival,
+and the ECO's last round had read every hold path at +0.029 ns or more.
+5f3e525 runs the ECO's electrical checks with ``scan_en`` and ``scan_mode``
+free and gives inputs short of the 0.05 ns hold margin delay cells. On
+final-a, in a session of its own, those checks found ``fanout21802`` and
+gave ``cap_pd[16]``, ``[15]`` and ``[11]`` one delay cell each (+0.223 to
++0.256 ns on the cells' estimates). The shift-mode output hold at
+``s_axi_rdata[16]`` (-0.002 ns) has no ECO edit, because the ECO times the
+functional mode only. The ECO stage of 52d842a was stopped in its first
+round, since these changes supersede it.

@@ -68,3 +68,4 @@ clean-2-top-route,brookite_dpd,detailed route,-1.403,-19.364,-0.167,,0,1600471,1
 clean-2-top-eco-a,brookite_dpd,ECO,-4.234,,0.002,,,,,"ECO stage at a78d327, round 0 on the route's extraction: buf_1 repair buffers of the route stage on 0.5 pF wires; 74 electrical violations; stopped in round 1"
 final-a,brookite_dpd,final,-0.400,-0.400,-0.001,,0,1610035,108236,"clean rebuild: ECO stage at e6f7513 (two rounds, 0 electrical violations) and final extraction; one endpoint fails behind nand2_2 on 0.43 pF; latency 3.16 to 4.99 ns slow"
 clean-2-tile-whole,brookite_tile,sign-off,0.313,,0.047,,0,506092,,"whole signoff run (make signoff-tile, two cores) of the clean tile at a78d327 with --record: SIGNOFF PASS, figures unchanged; a run with --release also gives SIGNOFF PASS (29 checks)"
+top-check-a,brookite_dpd,sign-off,-0.400,-0.400,-0.017,,,1610035,,"signoff run --only (every layout and timing check but DRC) on final-a: FAIL on setup (1 endpoint), hold (cap_pd[16] -0.005 func, -0.017 shift; s_axi_rdata shift output hold -0.002) and one scan-enable buffer over its capacitance limit in shift mode; LVS, antenna, IR, routing, grid pass"
