@@ -228,3 +228,11 @@ gave ``cap_pd[16]``, ``[15]`` and ``[11]`` one delay cell each (+0.223 to
 ``s_axi_rdata[16]`` (-0.002 ns) has no ECO edit, because the ECO times the
 functional mode only. The ECO stage of 52d842a was stopped in its first
 round, since these changes supersede it.
+
+The ECO stage then started again at b5b404d (the ECO scripts of 5f3e525)
+from the same route. With the test ports free its round 0 counted 78
+electrical violations, 4 more than before, and its first round sized 16
+slow drivers, mended 22 capacitance drivers (``fanout21802`` to ``buf_8``
+among them), split 5 drivers over the fanout limit (two in the scan-enable
+tree), repeated 2 nets and buffered 3 clock pins. No input was short of
+the hold margin on the route's extraction.
