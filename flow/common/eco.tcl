@@ -44,12 +44,58 @@ proc extract_corners {} {
   set ::env(EXTRACT_PREFIX) $build_dir/$eco_stage
   exec openroad -no_init -threads $::env(THREADS) -exit flow/common/extract.tcl >@ stdout 2>@ stderr
   read_extraction
+  mode_hold
 }
 proc read_extraction {} {
   global build_dir eco_stage
   foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/${eco_stage}_$corner.spef
   }
+}
+
+# Hold of the ports that the level lists in mode_hold_ports, in the
+# constraints of mode_hold_sdc, read on the extraction in a session of its
+# own. The slacks are kept in mode_hold_slacks by port name.
+proc mode_hold {} {
+  global build_dir report_dir eco_stage
+  set ::mode_hold_slacks [dict create]
+  if {![info exists ::mode_hold_sdc]} return
+  set ::env(MODE_SDC) $::mode_hold_sdc
+  set ::env(MODE_PORTS) $::mode_hold_ports
+  set ::env(SLACK_FILE) $report_dir/${eco_stage}_mode_hold.txt
+  exec openroad -no_init -threads $::env(THREADS) -exit flow/common/mode_hold.tcl >@ stdout 2>@ stderr
+  set file [open $::env(SLACK_FILE)]
+  while {[gets $file line] >= 0} {
+    if {![regexp {^(\S+) (none|-?[0-9.]+)$} $line -> port slack]} {
+      puts "Error: unparsed line in $::env(SLACK_FILE): $line"
+      exit 1
+    }
+    if {$slack ne "none"} {
+      dict set ::mode_hold_slacks $port $slack
+    }
+  }
+  close $file
+  if {![dict size $::mode_hold_slacks]} {
+    puts "Error: no hold slack in $::env(SLACK_FILE)"
+    exit 1
+  }
+}
+
+# Ports that miss hold in the other mode, and its worst slack. The edits
+# aim at the hold margin, but an input can stay short of it when its setup
+# slack is small (cap_valid on final-a), so only a miss asks for a round.
+proc mode_hold_state {} {
+  set misses 0
+  set worst ""
+  dict for {port slack} $::mode_hold_slacks {
+    if {$slack < 0} {
+      incr misses
+    }
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return [list $misses $worst]
 }
 
 # The functional constraints hold the test ports constant, which hides the
@@ -166,8 +212,10 @@ while 1 {
     source $neighbour_script
   }
   lassign [eco_state] setup hold violations
-  puts [format "$eco_name round %d: setup %.3f ns, hold %.3f ns, %d electrical violations" $round $setup $hold $violations]
-  if {($setup >= 0 && $hold >= 0 && $violations == 0) || $round == $eco_rounds} break
+  lassign [mode_hold_state] mode_misses mode_hold
+  puts [format "$eco_name round %d: setup %.3f ns, hold %.3f ns, %d electrical violations, %d hold misses in %s (worst %s ns)" \
+    $round $setup $hold $violations $mode_misses [expr {[info exists mode_hold_sdc] ? $mode_hold_sdc : "no other mode"}] $mode_hold]
+  if {($setup >= 0 && $hold >= 0 && $violations == 0 && $mode_misses == 0) || $round == $eco_rounds} break
   incr round
 
   set placed [dict create]
@@ -253,6 +301,10 @@ dict for {class count} $eco_edit_counts {
 puts $metrics [format "setup_slow_ns %.3f" $setup]
 puts $metrics [format "hold_ns %.3f" $hold]
 puts $metrics "electrical_violations $violations"
+puts $metrics "mode_hold_misses $mode_misses"
+if {$mode_hold ne ""} {
+  puts $metrics [format "mode_hold_ns %.3f" $mode_hold]
+}
 puts $metrics "drc $drc"
 puts $metrics "antenna_nets $antenna_nets"
 puts $metrics "unrouted $unrouted"

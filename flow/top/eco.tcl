@@ -59,29 +59,42 @@ proc port_hold_slack {port} {
   set_clock_latency $neighbour_output_fast [get_clocks neighbour_out]
   return [expr {min($slow, [port_slack $port min fast])}]
 }
+
+# One delay cell ahead of an output's port buffer. It is taken out again,
+# and the proc returns 0, when the port's setup slack falls below the setup
+# margin.
+proc output_delay_cell {port} {
+  global block port_delay_cell setup_margin
+  set buffer [[[[$block findBTerm [get_full_name $port]] getNet] getFirstOutput] getInst]
+  if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+    puts "Error: no port buffer on [get_full_name $port]"
+    exit 1
+  }
+  lassign [$buffer getLocation] x y
+  set input [[$buffer findITerm A] getNet]
+  lassign [new_buffer $port_delay_cell port_hold $input $x $y] cell delayed
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $delayed
+  if {[port_slack $port max slow] < $setup_margin} {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $input
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $delayed
+    return 0
+  }
+  return 1
+}
 proc port_hold_cells {} {
-  global block port_delay_cell port_delay_limit setup_margin
+  global port_delay_limit
   set count 0
   foreach port [get_ports {cap_ready coef_valid coef_index[*] coef_data[*]}] {
     set name [get_full_name $port]
     set hold [port_hold_slack $port]
     if {$hold >= 0} continue
     set setup [port_slack $port max slow]
-    set buffer [[[[$block findBTerm $name] getNet] getFirstOutput] getInst]
     set cells 0
     while {$hold < 0 && $cells < $port_delay_limit} {
-      lassign [$buffer getLocation] x y
-      set input [[$buffer findITerm A] getNet]
-      lassign [new_buffer $port_delay_cell port_hold $input $x $y] cell delayed
-      [$buffer findITerm A] disconnect
-      [$buffer findITerm A] connect $delayed
-      if {[port_slack $port max slow] < $setup_margin} {
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect $input
-        odb::dbInst_destroy $cell
-        odb::dbNet_destroy $delayed
-        break
-      }
+      if {![output_delay_cell $port]} break
       incr cells
       incr count
       set hold [port_hold_slack $port]
@@ -93,11 +106,41 @@ proc port_hold_cells {} {
   return $count
 }
 
+# In shift mode the register file runs on clk and its outputs are timed
+# from the mean arrival, as the other ports are, while the functional
+# constraints time them from the cfg_clk pin with about 5 ns of hold to
+# spare. Sign-off read s_axi_rdata[16] 2 ps short of hold in shift mode
+# (top-check-a), and the flow read +6 ps on the same layout. The ECO reads
+# shift mode's hold in a session of its own, and an AXI or scan output short
+# of the hold margin there gets one delay cell a round.
+set mode_hold_sdc constraints/brookite_dpd.shift.sdc
+set mode_hold_outputs {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid scan_out[*]}
+set mode_hold_inputs {cap_valid cap_obs[*] cap_pd[*] coef_ready}
+set mode_hold_ports [concat $mode_hold_outputs $mode_hold_inputs]
+proc mode_hold_cells {} {
+  global mode_hold_outputs hold_margin
+  set count 0
+  foreach port [get_ports $mode_hold_outputs] {
+    set name [get_full_name $port]
+    if {![dict exists $::mode_hold_slacks $name]} continue
+    set hold [dict get $::mode_hold_slacks $name]
+    if {$hold >= $hold_margin} continue
+    set added [output_delay_cell $port]
+    incr count $added
+    puts [format "shift hold: %s at %.3f ns, %d cells, setup %.3f ns" $name $hold $added [port_slack $port max slow]]
+  }
+  puts "shift hold: $count cells"
+  return $count
+}
+
 # The inputs' hold counts from the register nearest the mean clock arrival,
 # as in the SDC. Sign-off read cap_pd[16] at -0.005 ns at the fast corner
 # where the ECO's last round had read +0.029 ns or more (final-a), so an
 # input short of the hold margin gets delay cells behind its port buffer,
-# while its setup slack stays above the setup margin.
+# while its setup slack stays above the setup margin. Shift mode read the
+# same input 12 ps worse than the functional mode, so an input's slack here
+# also takes any shortfall of shift mode's, read on the same extraction,
+# against the functional one.
 proc input_hold_slack {port} {
   return [expr {min([port_slack $port min slow -from], [port_slack $port min fast -from])}]
 }
@@ -106,7 +149,11 @@ proc input_hold_cells {} {
   set count 0
   foreach port [get_ports {cap_valid cap_obs[*] cap_pd[*] coef_ready}] {
     set name [get_full_name $port]
-    set hold [input_hold_slack $port]
+    set mode_offset 0.0
+    if {[dict exists $::mode_hold_slacks $name]} {
+      set mode_offset [expr {min(0.0, [dict get $::mode_hold_slacks $name] - [input_hold_slack $port])}]
+    }
+    set hold [expr {[input_hold_slack $port] + $mode_offset}]
     if {$hold >= $hold_margin} continue
     set setup [port_slack $port max slow -from]
     set buffer ""
@@ -141,7 +188,7 @@ proc input_hold_cells {} {
       set buffer $cell
       incr cells
       incr count
-      set hold [input_hold_slack $port]
+      set hold [expr {[input_hold_slack $port] + $mode_offset}]
       set setup [port_slack $port max slow -from]
     }
     puts [format "input hold: %s %d cells, hold %.3f ns, setup %.3f ns" $name $cells $hold $setup]
@@ -375,4 +422,5 @@ proc eco_edits {} {
   dict incr ::eco_edit_counts antenna [clock_antenna_buffers]
   dict incr ::eco_edit_counts hold [port_hold_cells]
   dict incr ::eco_edit_counts hold [input_hold_cells]
+  dict incr ::eco_edit_counts hold [mode_hold_cells]
 }
