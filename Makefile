@@ -142,7 +142,7 @@ $(eval $(call stage,top,$(TOP),4_cts,flow/common/cts.tcl,$(BUILD)/$(TOP)/3_place
 $(eval $(call stage,top,$(TOP),5_1_groute,flow/common/global_route.tcl,$(BUILD)/$(TOP)/4_cts.odb flow/top/neighbours.tcl $(GROUTE_TCL)))
 $(eval $(call stage,top,$(TOP),5_groute,flow/common/global_route_repair.tcl,$(BUILD)/$(TOP)/5_1_groute.odb flow/top/neighbours.tcl $(GROUTE_REPAIR_TCL)))
 $(eval $(call stage,top,$(TOP),5_route,flow/common/detail_route.tcl,$(BUILD)/$(TOP)/5_groute.odb flow/top/neighbours.tcl $(ROUTE_TCL)))
-$(eval $(call stage,top,$(TOP),5_eco,flow/common/eco.tcl,$(BUILD)/$(TOP)/5_route.odb flow/top/eco.tcl flow/top/neighbours.tcl flow/common/extract.tcl $(ROUTE_TCL)))
+$(eval $(call stage,top,$(TOP),5_eco,flow/common/eco.tcl,$(BUILD)/$(TOP)/5_route.odb flow/top/eco.tcl flow/top/neighbours.tcl flow/common/extract.tcl flow/common/mode_hold.tcl constraints/brookite_dpd.shift.sdc $(ROUTE_TCL)))
 $(eval $(call stage,top,$(TOP),6_final,flow/common/final.tcl,$(BUILD)/$(TOP)/5_eco.odb $(FINAL_TCL)))
 $(eval $(call stream,$(TOP),$(SRAM_LEFS) $(BUILD)/$(TILE)/views/$(TILE).lef,$(SRAM_GDS) $(BUILD)/$(TILE)/6_final.gds))
 
