@@ -282,12 +282,14 @@ from three random start states and from all ones. Every one of them passed.
        drove up to 0.5 pF of channel wire (setup -4.234 ns). The ECO sized
        one step a round, left gates slow at their largest drive, had no
        edit for fanout, checked electrical rules with the scan enable held
-       constant and repaired no input hold.
+       constant, repaired no input hold and timed no port in shift mode.
      - serious
      - The ECO sizes a weak driver to the drive that meets 0.5 ns in one
        step and buffers it where none does, splits drivers over the fanout
        limit, checks electrical rules with the test ports free, and gives
-       inputs short of the hold margin delay cells. The route stage's repair
+       inputs short of the hold margin delay cells. It also reads shift
+       mode's hold at the ports in a session of its own and gives outputs
+       short of the margin there a delay cell. The route stage's repair
        itself is unchanged.
      - clean-2 (final-a and the ECO stage after it); the top's whole run
      - final-a: -4.234 to -0.400 ns on one endpoint, 0 electrical

@@ -236,3 +236,36 @@ slow drivers, mended 22 capacitance drivers (``fanout21802`` to ``buf_8``
 among them), split 5 drivers over the fanout limit (two in the scan-enable
 tree), repeated 2 nets and buffered 3 clock pins. No input was short of
 the hold margin on the route's extraction.
+
+That ECO run was stopped in round 1's detailed route to take in one more
+change. The functional constraints time the register file's outputs from
+the ``cfg_clk`` pin, with about 5 ns of hold to spare, while the shift
+constraints time them from the mean ``clk`` arrival, so the shift-mode miss
+at ``s_axi_rdata[16]`` was out of the ECO's sight. 47c5a2d has the ECO read
+shift mode's hold at the AXI and scan outputs and at the capture and
+coefficient inputs in a session of its own on each round's extraction
+(flow/common/mode_hold.tcl). An output short of the 0.05 ns hold margin in
+shift mode gets one delay cell a round ahead of its port buffer, and an
+input's functional hold slack is lowered by any shortfall of the shift
+mode's. A hold miss in shift mode also keeps the ECO going for another
+round. Read on final-a, in a session of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port (shift mode, final-a)
+     - Sign-off (top-check-a)
+     - ECO's read
+   * - ``s_axi_rdata[16]`` output hold
+     - -0.002 ns
+     - +0.006 ns
+   * - ``cap_pd[16]`` input hold
+     - -0.017 ns
+     - -0.025 ns
+
+On that database the new edits put one delay cell on each of 23 AXI
+outputs under the margin (their functional setup stays at 1.98 ns or
+more) and counted the shift shortfall of ``cap_pd[16]`` into its input
+cell. ``cap_valid`` stays at +0.041 ns in both modes, because a delay cell
+would take its setup slack (0.118 ns) under the 0.1 ns setup margin. The
+ECO stage started again at 3a636b5 from the same route.
