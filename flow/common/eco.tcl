@@ -201,6 +201,34 @@ proc net_pins {} {
   return $pins
 }
 
+# Nets whose pins changed, or that touch a cell that is new, moved or
+# resized, since pins and placed were taken. They lose their wires.
+proc changed_nets {pins placed} {
+  global block
+  set changed [dict create]
+  dict for {name net_pin_list} [net_pins] {
+    if {![dict exists $pins $name] || [dict get $pins $name] ne $net_pin_list} {
+      dict set changed $name [$block findNet $name]
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $changed] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return $changed
+}
+
 set drc_report $report_dir/${eco_name}_drc.rpt
 set route_arguments [list -output_drc $drc_report -verbose 1 -droute_end_iter 64]
 set antenna_rounds 2
@@ -228,35 +256,22 @@ while 1 {
   eco_edits
   source flow/common/fence_members.tcl
   detailed_placement
-  filler_placement $fill_cells
   global_connect
 
-  # changed nets lose their wires
-  set changed [dict create]
-  dict for {name net_pin_list} [net_pins] {
-    if {![dict exists $pins $name] || [dict get $pins $name] ne $net_pin_list} {
-      dict set changed $name [$block findNet $name]
-    }
-  }
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed $name] && [dict get $placed $name] eq [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-        dict set changed [$net getName] $net
-      }
-    }
-  }
-  foreach net [dict values $changed] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  incr repaired [dict size $changed]
+  set changed [changed_nets $pins $placed]
   puts "$eco_name round $round: [dict size $changed] nets routed again"
-  # without -allow_congestion, overflow stops the stage
+
+  # The incremental global route can legalize the whole design again, and in
+  # round 2 of the ECO at 3a636b5 it did so among the fillers and had not
+  # ended after an hour (DPL-0037). The fillers go in once it has ended, and
+  # a net on a cell that its legalization moved loses its wires too. Without
+  # -allow_congestion, overflow stops the stage.
   global_route -end_incremental -congestion_report_file $report_dir/congestion_${eco_name}.rpt
+  set routed [changed_nets $pins $placed]
+  puts "$eco_name round $round: [expr {[dict size $routed] - [dict size $changed]}] more nets on cells that the global route moved"
+  incr repaired [dict size $routed]
+  filler_placement $fill_cells
+  global_connect
   detailed_route {*}$route_arguments
 
   # antenna_repair.tcl keeps its own antenna_round, so the passes count apart
