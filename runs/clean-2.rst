@@ -269,3 +269,50 @@ more) and counted the shift shortfall of ``cap_pd[16]`` into its input
 cell. ``cap_valid`` stays at +0.041 ns in both modes, because a delay cell
 would take its setup slack (0.118 ns) under the 0.1 ns setup margin. The
 ECO stage started again at 3a636b5 from the same route.
+
+The ECO stage of 3a636b5 (ECO scripts of 47c5a2d) read the shift mode on
+the route's extraction as well, and found the AXI outputs already short
+there. Its rounds read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Setup (slow)
+     - Hold
+     - Electrical
+     - Shift-mode hold misses (worst)
+   * - 0 (route)
+     - -4.234 ns
+     - +0.002 ns
+     - 78
+     - 7 (``s_axi_rdata[16]``, -0.013 ns)
+   * - 1
+     - -0.595 ns
+     - +0.001 ns
+     - 5
+     - 0 (+0.013 ns)
+
+Round 1 gave 31 AXI outputs and three capture inputs a delay cell each,
+besides the edits listed above, and its two antenna passes placed 22
+diodes. Its worst path ran from ``u_bank_interface_i_2/top_select_2``
+through three ``sg13g2_a21o_1`` gates of the bank interfaces, each on 0.14
+to 0.24 pF at 1.1 to 1.6 ns, to ``u_backsub/factor_i[8]``. Round 2 sized
+or buffered 60 slow gates, those three among them, and its edits and
+placement ended without error. The end of its incremental global route
+then legalized the whole design again among the 492,070 fillers that the
+round had already placed::
+
+    eco round 2: 1066 nets routed again
+    [WARNING DPL-0037] Use remove_fillers before detailed placement.
+    [INFO DPL-0005] Max displacement: +/- 500 sites horizontally, +/- 100 rows vertically.
+
+A stack trace of the process showed ``Opendp::ripUpAndReplace`` called from
+``GlobalRouter::updateDirtyRoutes`` after more than 50 minutes, and the
+stage was stopped. The round's own legalization had ended with no failure,
+and no earlier round made that call, so what led the global route to
+legalize was not found. 51f2711 places the fillers after the incremental
+global route, and a net on any cell that its legalization moves loses its
+wires as well. On final-a, in a session of its own, one added buffer went
+through the new order with no cell moved by the global route. The ECO
+stage started again at 51f2711 from the same route.
