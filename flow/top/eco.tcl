@@ -10,8 +10,13 @@ set electrical_free_ports {scan_en scan_mode}
 # gate on a path short of the setup margin whose output transition is above
 # slow_transition takes a stronger drive of its cell, or else a buffer beside
 # its output, which then drives the wire.
+#
+# Round 0 of the ECO at 51f2711 had 1,292 endpoints under the setup margin,
+# and a look at the worst 200 left the bank interfaces' a21o_1 gates to a
+# second round (-0.595 ns in round 1 at 3a636b5). Every endpoint under the
+# margin is looked at.
 set slow_transition 0.5
-set slow_path_count 200
+set slow_path_count 5000
 proc slow_drivers {} {
   global setup_margin slow_transition slow_path_count
   set paths [find_timing_paths -path_delay max -scenes slow -path_group clk \
@@ -235,14 +240,18 @@ proc capacitance_leftovers {} {
 # The route stage's antenna diodes come after its repair, so a diode can be
 # a driver's ninth load against the fanout limit of 8 (clean-2). A driver
 # over the limit keeps its nearest loads, and the rest go to buffers of their
-# own, each placed among its loads.
+# own, each placed among its loads. The antenna passes of the same round
+# can add a diode again, as they did to fanout25385 in round 1 at 3a636b5,
+# so each driver is left fanout_headroom loads under the limit.
 set fanout_buffer_cell sg13g2_buf_4
+set fanout_headroom 1
 proc fanout_splits {} {
-  global block fanout_buffer_cell
+  global block fanout_buffer_cell fanout_headroom
   set report [electrical_report -max_fanout]
   set count 0
   foreach line [split $report \n] {
     if {![regexp {^(\S+)\s+(\d+)\s+(\d+)\s+(-\d+\s+)?\(VIOLATED\)} $line -> name limit fanout]} continue
+    set limit [expr {$limit - $fanout_headroom}]
     set driver [sta::sta_to_db_pin [report_pin $name]]
     set net [$driver getNet]
     lassign [$driver getAvgXY] found driver_x driver_y
