@@ -316,3 +316,73 @@ global route, and a net on any cell that its legalization moves loses its
 wires as well. On final-a, in a session of its own, one added buffer went
 through the new order with no cell moved by the global route. The ECO
 stage started again at 51f2711 from the same route.
+
+The ECO stage at 51f2711 was stopped in round 1's detailed route to take
+8b3cfaa. On a copy of its round-0 extraction, 1,292 endpoints lay under
+the 0.1 ns setup margin, and the slow-driver edit had read only the worst
+200 of them (down to -2.029 ns), which left the bank interfaces'
+``sg13g2_a21o_1`` chain to a later round. 8b3cfaa reads every endpoint under
+the margin, and a split driver keeps one load under the fanout limit for
+the diodes of the same round's antenna passes. On the same copy, the edit
+then took 133 gates, the ``_184_`` chain among them.
+
+ECO stage at 8b3cfaa (final-b)
+------------------------------
+
+The stage ran 7,924 s on 13 threads and stopped clean after two rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Setup (slow)
+     - Hold
+     - Electrical
+     - Shift-mode hold misses (worst)
+     - Edits that followed
+   * - 0 (route)
+     - -4.234 ns
+     - +0.002 ns
+     - 78
+     - 7 (-0.013 ns)
+     - 133 slow drivers, 20 capacitance, 5 fanout splits, 2 nets
+       repeated, 3 clock pins, 3 input and 31 shift-hold delay cells;
+       1,792 nets routed again, 65 diodes
+   * - 1
+     - -1.151 ns
+     - +0.001 ns
+     - 22
+     - 0 (+0.015 ns)
+     - 44 slow drivers, 2 capacitance, 1 fanout split, 8 nets repeated,
+       2 input delay cells; 708 nets routed again, 21 diodes
+   * - 2
+     - +0.101 ns
+     - +0.001 ns
+     - 0
+     - 0 (+0.050 ns)
+     - none
+
+Round 1's worst path was new. ``u_control/_1022_`` (``sg13g2_nor4_2``) read
++0.781 ns on the route's extraction, driving 0.106 pF. In round 1 the
+legalizer moved it one row to make room for new cells, its net was routed
+again, and it then drove 0.263 pF at a 3.4 ns transition, and the path
+read -1.151 ns. Of round 1's 22 electrical violations, 16 were the slews at eight such
+``nor4_2`` outputs in ``u_control`` and at the buffers that they drive,
+and round 2 buffered those gates or repeated their nets. The final stage then read::
+
+    wns_slow_ns 0.101
+    hold_slow_ns 0.067
+    hold_fast_ns 0.036
+    latency_slow_min_ns 3.15
+    latency_slow_max_ns 5.00
+    cells 108393
+    cell_area_um2 1612704
+
+with no router marker, no antenna net and no unrouted net in the ECO
+stage. Two rounds each routed whole nets again whose cells the
+legalizer had only moved, and in round 1 one such net lost 1.9 ns. Keeping
+unchanged cells in place during legalization, and reading every path
+within 1 ns of failing for slow drivers, were tried on a copy of the
+round-0 extraction (488 slow drivers, 1,222 nets to route again, no
+placement failure) but are not in the flow, since this run had already
+closed.
