@@ -386,3 +386,55 @@ within 1 ns of failing for slow drivers, were tried on a copy of the
 round-0 extraction (488 slow drivers, 1,222 nets to route again, no
 placement failure) but are not in the flow, since this run had already
 closed.
+
+Sign-off checks on final-b (top-check-b)
+----------------------------------------
+
+``signoff run --only`` with every layout and timing check but DRC
+(size, structure, antenna, crossings, equiv, grid, placement, parasitics,
+electrical, macros, slack, corners, power, exceptions, constrained, clocks,
+sdc, ir, routing, lvs, levels; ``-j 8``, 26 minutes) ran on final-b at
+8b3cfaa and ended::
+
+    PASS  electrical   19 of 19 items passed, 634 s
+    PASS  slack        39 of 39 items passed, 637 s
+    PASS  lvs          12 of 12 items passed, 1539 s
+    figures: ... power_mw=291.5 ... setup_slack_ns=0.1012 hold_slack_ns=0.035535 ...
+    SIGNOFF PARTIAL brookite_dpd (not signed off): 21 passed; not run: lock, design, bench, coverage, mutants, gatesim, rtl, frozen, drc, rebuilt, goals, faults, record
+
+Every check that failed on final-a passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - top-check-a (final-a)
+     - top-check-b (final-b)
+   * - setup, func, slow
+     - -0.400 ns, 1 endpoint
+     - pass (+0.101 ns)
+   * - hold, func and shift, fast
+     - -0.005 and -0.017 ns at ``cap_pd[16]``
+     - pass (+0.036 ns)
+   * - output hold, shift, fast
+     - -0.002 ns at ``s_axi_rdata[16]``
+     - pass
+   * - capacitance, shift, slow
+     - ``fanout21802`` 620 fF against 600
+     - pass
+
+The project's own checks ran on the same databases (``make check-floorplan
+scan-flush insertion-delay port-neighbours flat-timing``, then
+``make handoff handoff-check``) and passed: both floorplans, the scan flush
+through 8 top chains (9,539 flops, 9,193 bits compared) and 2 tile chains,
+insertion delay at most 5.004 ns slow and 2.502 ns fast against 5.1 ns, the
+port neighbours at both corners (worst output hold +0.103 ns fast), and
+flat timing with no multicycle exception (setup +0.101 ns slow, hold
++0.036 ns fast; stall +1.402 ns, basis broadcast +3.508 ns, rotation
+broadcast +3.243 ns, pivot return +0.148 ns). The project's IR sum of the
+tile's whole run and this run read 0.073% + 0.142% = 0.215% against 3%.
+
+Not run on final-b: DRC, the testbench, coverage, mutants and the
+gate-level simulation, and so neither a whole run with ``--record`` nor a
+release run. DRC on final-a was started on one core and stopped unfinished
+after five hours, so the rebuild's top has no DRC result yet.

@@ -71,3 +71,4 @@ clean-2-tile-whole,brookite_tile,sign-off,0.313,,0.047,,0,506092,,"whole signoff
 top-check-a,brookite_dpd,sign-off,-0.400,-0.400,-0.017,,,1610035,,"signoff run --only (every layout and timing check but DRC) on final-a: FAIL on setup (1 endpoint), hold (cap_pd[16] -0.005 func, -0.017 shift; s_axi_rdata shift output hold -0.002) and one scan-enable buffer over its capacitance limit in shift mode; LVS, antenna, IR, routing, grid pass"
 clean-2-top-eco-b,brookite_dpd,ECO,-0.595,,0.001,,,,,"ECO stage at 3a636b5 (scripts of 47c5a2d), round 1 extraction: 5 electrical violations, no shift-mode hold miss (worst +0.013 ns, round 0 -0.013 ns at s_axi_rdata[16]); stopped in round 2, where the incremental global route legalized the design among the fillers for over 50 min"
 final-b,brookite_dpd,final,0.101,0.000,0.036,,0,1612704,108393,"clean rebuild: ECO stage at 8b3cfaa (7,924 s, two rounds: -4.234, -1.151, +0.101 ns; 0 electrical violations, no shift-mode hold miss) and final extraction; hold 0.067 slow, 0.036 fast; latency 3.15 to 5.00 ns slow"
+top-check-b,brookite_dpd,sign-off,0.101,0.000,0.036,,,1612704,,"signoff run --only (every layout and timing check but DRC) on final-b at 8b3cfaa: 21 of 21 checks pass (LVS, antenna, electrical, slack, IR, routing); own checks and hand-off checks pass on the same databases; DRC, bench, gatesim and the recorded whole run not run"
