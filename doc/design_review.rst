@@ -294,5 +294,6 @@ from three random start states and from all ones. Every one of them passed.
      - clean-2 (final-a and the ECO stage after it); the top's whole run
      - final-a: -4.234 to -0.400 ns on one endpoint, 0 electrical
        violations in the flow; sign-off found one capacitance and three
-       hold misses, which the later changes address; their run has not
-       finished
+       hold misses. final-b (ECO at 8b3cfaa): +0.101 ns setup, no
+       electrical or shift-mode hold miss, and every sign-off check but
+       DRC passes (top-check-b); the whole run has not been made
