@@ -11,8 +11,8 @@ serious when it gives a wrong result, a hang or a missed target.
 
 Run names in code type are testbench runs (Specification, Verification). The
 others are flow runs and the project's own checks. Outcomes are those of the
-whole sign-off run top-whole-4 on the final database of top-finish-1 unless
-the row names another run. Its bench check ran every testbench run on the
+whole sign-off run top-whole-5 on the final database of the clean rebuild
+(final-b) unless the row names another run. Its bench check ran every testbench run on the
 RTL, and its gate-level check ran each on the synthesized and final netlists
 from three random start states and from all ones. Every one of them passed.
 
@@ -83,7 +83,7 @@ from three random start states and from all ones. Every one of them passed.
      - Capture read data is registered beside the SRAMs, and hold buffers
        stand beside every SRAM.
      - placed and routed timing at both corners
-     - pass: setup +0.029 ns slow, hold +0.016 ns fast (top-finish-1)
+     - pass: setup +0.101 ns slow, hold +0.036 ns fast (final-b)
    * - **R8.** Capture SRAMs rotated by 90° have horizontal Metal4 supply pins
        parallel to the Metal5 straps, so nothing connects them.
      - minor
@@ -181,8 +181,8 @@ from three random start states and from all ones. Every one of them passed.
        an outside clock of 5.1 ns latency at the slow corner and the matching
        latency at the fast corner.
      - ``make port-neighbours``, routed timing at both corners
-     - pass on top-finish-1 (input setup +0.182 ns, output hold +0.614 ns slow
-       and +0.104 ns fast). Output hold failed on top-closure-1 (-0.206 ns).
+     - pass on final-b (input setup +0.236 ns, output hold +0.406 ns slow
+       and +0.103 ns fast). Output hold failed on top-closure-1 (-0.206 ns).
    * - **R19.** Architecture change: the boundary unit is no longer a stall
        cause, and the loop side's copy loads from the same causes as every
        other copy. Against the R2 cases, a pivot held by a frozen tile meets a
@@ -219,8 +219,10 @@ from three random start states and from all ones. Every one of them passed.
        routed tree 0.09 ns early on average (-0.63 to +0.10 ns).
      - top-estimate-1; the clean rebuild's latency at the tree stage against
        its extraction
-     - estimate within 0.09 ns on average on the tree of top-route-2; the
-       clean rebuild has not run
+     - estimate within 0.09 ns on average on the tree of top-route-2; in
+       clean-2 the tree stage estimated 3.14 to 4.66 ns and the route's
+       extraction read 3.15 to 5.00 ns, so the latest pin came 0.34 ns
+       later once routed
    * - **R22.** Closure: three ECO stages on the routed top each corrected the
        one before. The resizer's repair in them estimated the nets that it
        changed next to extracted ones, strung 15 rebuffers on one path and
@@ -232,7 +234,8 @@ from three random start states and from all ones. Every one of them passed.
        synchronizer's stages together, and the neighbours' clocks join the
        repair before routing.
      - the clean rebuild's ECO record, ``make port-neighbours``, sign-off
-     - not run yet
+     - clean-2: one ECO stage, closed in two rounds at 8b3cfaa with its
+       edits listed by class; port neighbours pass on final-b
    * - **R23.** Closure: the testbench bounded the earliest capture opening
        during a fold by taking the basis generator to read at most 16
        samples ahead, a figure that no document stated. The generator holds
@@ -251,7 +254,9 @@ from three random start states and from all ones. Every one of them passed.
      - The abstract carries each pin's gate and diffusion area, and the
        flow's antenna repair puts its diodes at the failing pin.
      - tile-antenna-1; the clean rebuild's antenna check at the top
-     - the check sees both nets on top-finish-1; the rebuilt top has not run
+     - the check sees both nets on top-finish-1. On final-b the flow and
+       sign-off's antenna check find no net, and the stricter deck finds
+       no tile input gate (R28 lists what it does find)
    * - **R25.** Closure: setup repair strung single-file runs of up to 48
        ``sg13g2_buf_1`` on side branches whose cells were at their largest
        size, because each rebuffer expects a gain that its placement takes
@@ -264,7 +269,8 @@ from three random start states and from all ones. Every one of them passed.
        placement, the tree and global route.
      - tile-cts-1; the clean rebuild of both levels
      - tile: chained rebuffers at the tree 319 to 41, final setup +0.250 to
-       +0.330 ns; top not run yet
+       +0.330 ns; top (clean-2): 70, 109 and 268 chained rebuffers removed
+       at placement, the tree and global route, final setup +0.101 ns
    * - **R26.** Closure: the top's tree reached about 30 registers at the
        die's south-east corner at 5.16 ns on placement estimates (limit
        5.1 ns), through a level-8 buffer near the die's centre, two repair
@@ -276,7 +282,8 @@ from three random start states and from all ones. Every one of them passed.
        without loads.
      - top-cts-7; ``make insertion-delay`` on the final top of clean-2
      - tree stage: latest 5.16 to 4.66 ns (now an SRAM pin), setup and hold unchanged;
-       final extraction of clean-2 (final-a): 3.16 to 4.99 ns
+       final extraction of clean-2: 3.16 to 4.99 ns (final-a), 3.15 to
+       5.00 ns (final-b)
    * - **R27.** Closure: the route stage's repair on its extraction inserted
        ``sg13g2_buf_1`` buffers on nets that had no parasitics yet, and each
        drove up to 0.5 pF of channel wire (setup -4.234 ns). The ECO sized
@@ -295,5 +302,23 @@ from three random start states and from all ones. Every one of them passed.
      - final-a: -4.234 to -0.400 ns on one endpoint, 0 electrical
        violations in the flow; sign-off found one capacitance and three
        hold misses. final-b (ECO at 8b3cfaa): +0.101 ns setup, no
-       electrical or shift-mode hold miss, and every sign-off check but
-       DRC passes (top-check-b); the whole run has not been made
+       electrical or shift-mode hold miss; its whole run gives SIGNOFF
+       PASS (top-whole-5)
+   * - **R28.** Closure: the tile's abstract gives each output's diffusion
+       area for every layer, so the top's ``check_antennas`` counts the
+       tile's output buffer as joined to a Metal2 wire that in the GDS
+       meets it only through a higher metal. The kit's antenna deck, made
+       stricter so that a diffusion counts on a layer only once that layer
+       joins it, marks the gates of three hold buffers of
+       ``u_bank_interface_i_4`` on ``bki_wr_data[3]``, ``[9]`` and ``[11]``
+       of ``u_tile_4`` at cumulative ratios of 232, 248 and 225 against
+       200. It also marks one ``mux2_1`` input of ``u_bank_interface_q_2``
+       at 202, whose driver, a top delay cell, joins its Metal3 wire only
+       through a higher metal.
+     - serious
+     - Not fixed. The abstract should state the diffusion area only on the
+       layers where the tile's own wiring joins the pin, so that the top's
+       antenna repair places diodes on these nets. That changes the
+       tile's views, which reruns every stage of the top.
+     - the stricter deck on the GDS of final-b (release-1.0)
+     - open: four gates over 200 (202 to 248)

@@ -5,8 +5,10 @@ brookite-dpd is delivered as one hard macro, ``brookite_dpd``, which contains
 six instances of the hard macro ``brookite_tile``. The chip places it beside
 the capture source and the predistorter, with its capture and coefficient ports
 on the west edge and its AXI4-Lite slave, clocks and reset on the north edge.
-Ports and registers are specified in Interface. The block is not signed off
-yet, so every figure below names the run that measured it.
+Ports and registers are specified in Interface. Every figure below names the
+run that measured it. Release 1.0 is the design of the clean rebuild, whose
+whole sign-off runs at both levels give SIGNOFF PASS (top-whole-5,
+tile-whole-3).
 
 Clocks
 ------
@@ -50,20 +52,20 @@ is given below.
      - ``clk`` register mean
      - ``cfg_clk`` register mean
    * - slow (1.08 V, 125 °C)
-     - 3.20 to 5.03 ns
-     - 3.88 ns
-     - 3.93 ns
+     - 3.15 to 5.00 ns
+     - 3.92 ns
+     - 3.86 ns
    * - typical (1.20 V, 25 °C)
      - not measured
-     - 2.58 ns
-     - 2.45 ns
+     - 2.61 ns
+     - 2.41 ns
    * - fast (1.32 V, -40 °C)
-     - 1.54 to 2.51 ns
-     - 1.86 ns
-     - 1.63 ns
+     - 1.49 to 2.50 ns
+     - 1.87 ns
+     - 1.61 ns
 
-The ranges are those of ``make insertion-delay`` on top-finish-1, the means
-those of the clock check of top-whole-4 on the same database.
+The ranges are those of ``make insertion-delay`` on final-b, the means
+those of the clock check of top-whole-5 on the same database.
 
 Port timing
 -----------
@@ -102,7 +104,7 @@ are modelled as driven by ``sg13g2_buf_2`` and outputs as loaded with 10 fF.
 
 The ``cap_`` and ``coef_`` budgets hold in the chip only if the block's mean
 arrival equals the neighbours' 5.1 ns. The block's tree reaches its registers
-1.22 ns earlier at the slow corner, and sign-off keeps the port registers
+1.18 ns earlier at the slow corner, and sign-off keeps the port registers
 within 0.5 ns of the mean, so they stay on the register tree. The port paths
 carry the difference instead. The repairs of the tree, global route and
 route stages time them against two outside clocks as well as the SDC: one at
@@ -110,32 +112,31 @@ route stages time them against two outside clocks as well as the SDC: one at
 equivalent of 5.1 ns plus 0.1 ns captures the outputs for hold. The ECO
 stage then times the outputs on the extraction alone and puts delay cells
 ahead of the port buffer of any output still short of hold at either corner
-(in the flow of top-finish-1, a finishing ECO did this for ``coef_data`` 21,
-27 and 28).
+(final-b needed none).
 
 ``make port-neighbours`` times the ports against neighbours whose registers
-are clocked 5.1 ns after the ``clk`` pin at the slow corner, and 2.44 ns at
+are clocked 5.1 ns after the ``clk`` pin at the slow corner, and 2.43 ns at
 the fast corner (5.1 ns scaled by the block's own ratio of fast to slow mean
-arrival). On top-finish-1 it passes:
+arrival). On final-b it passes:
 
-.. list-table:: Ports against the neighbours (top-finish-1)
+.. list-table:: Ports against the neighbours (final-b)
    :header-rows: 1
 
    * - Check
      - Slow corner
      - Fast corner
    * - input setup
-     - +0.182 ns (``cap_valid``)
-     - +2.939 ns
+     - +0.236 ns (``cap_valid``)
+     - +3.006 ns
    * - input hold
-     - +2.039 ns
-     - +0.844 ns
+     - +1.774 ns
+     - +0.711 ns
    * - output setup
-     - +2.163 ns
-     - +3.899 ns
+     - +1.150 ns
+     - +3.638 ns
    * - output hold
-     - +0.614 ns
-     - +0.104 ns (``coef_data[26]``)
+     - +0.406 ns
+     - +0.103 ns (``coef_data[35]``)
 
 ``scan_in`` and ``scan_out`` carry nothing in functional mode, where they
 take the capture port's budget. In ``shift`` mode they and ``scan_en`` have
@@ -175,7 +176,7 @@ Every control register is cleared asynchronously, the tiles' through a copy
 of the core reset register beside each tile, so clearing needs no clock
 edge. The minimum length is the one that the ``resets`` run of the testbench
 applies, alone and together with the core reset. That run passes on the RTL
-and on the synthesized and final netlists (top-whole-4). The first transfer
+and on the synthesized and final netlists (top-whole-5). The first transfer
 on each port is accepted in the first cycle after the release.
 
 ``CMD.CORE_RESET`` answers its write once the core is out of reset. It
@@ -194,7 +195,7 @@ clock the ``cfg_clk`` domain from ``clk`` and bypasses the reset
 synchronizers. ``scan_en`` selects the scan inputs of every scan flop and is
 the test enable of every clock gate. In functional mode both are low.
 
-.. list-table:: Scan chains (top-place-7, unchanged to top-finish-1)
+.. list-table:: Scan chains (final-b)
    :header-rows: 1
 
    * - Chain
@@ -219,9 +220,9 @@ the test enable of every clock gate. In functional mode both are low.
      - 31,751
 
 The total is the top's 9,539 flops and twelve tile chains of 1,851 flops
-(tile-route-5). Five lockup latches sit where a chain changes clock branch
+(clean-1). Five lockup latches sit where a chain changes clock branch
 and add no shift cycle. ``make scan-flush-top`` shifts a random stream
-through every chain of the final netlist of top-finish-1 and passes (8
+through every chain of the final netlist of final-b and passes (8
 chains, 9,193 bits compared). No test patterns have been generated, so the
 fault coverage is not known.
 
@@ -253,7 +254,7 @@ Power
 
 The block has one supply, VDD, and ground, VSS. The chip grid connects them
 to the block's supply pins on TopMetal2 (41 VDD and 42 VSS pin shapes in
-top-whole-4). The SRAM supplies ``VDD!`` and ``VDDARRAY!`` join VDD, and
+top-whole-5). The SRAM supplies ``VDD!`` and ``VDDARRAY!`` join VDD, and
 ``VSS!`` joins VSS.
 
 .. list-table:: Power grid
@@ -293,35 +294,35 @@ drop of both grids.
      - Measured
    * - ``brookite_dpd``
      - 1.5%
-     - 0.142% (1.70 mV on VSS at ``u_tile_2``, top-whole-4)
+     - 0.142% (1.70 mV on VSS at ``u_tile_2``, top-whole-5)
    * - ``brookite_tile``
      - 1.5%
-     - 0.073% (0.88 mV on VSS, tile-whole-2)
+     - 0.073% (0.88 mV on VSS, tile-whole-3)
    * - Both levels added
      - 3%
      - 0.215% (``make ir-drop-sum``)
 
 Power is taken from the activity of the testbench's ``workload`` run (one
 block captured, folded with ``NEW_ACC`` and solved, 365 us), at the typical
-corner. It comes to 291.3 mW in top-whole-4, 106.3 uJ over the run.
+corner. It comes to 291.5 mW in top-whole-5, 106.4 uJ over the run.
 
-.. list-table:: Power of the workload (top-whole-4)
+.. list-table:: Power of the workload (top-whole-5)
    :header-rows: 1
 
    * - Part
      - Power
    * - Top clock tree
-     - 43.4 mW
+     - 43.6 mW
    * - Top registers
      - 33.5 mW
    * - Top combinational logic
-     - 6.8 mW
-   * - Six tiles, 25.75 mW each (tile-whole-2)
-     - 154.5 mW
+     - 6.7 mW
+   * - Six tiles, 25.76 mW each (tile-whole-3)
+     - 154.6 mW
    * - 14 SRAMs (the rest of the macro power)
      - 53.1 mW
    * - Total
-     - 291.3 mW
+     - 291.5 mW
 
 The activity comes from a simulation without cell delays, so glitch power is
 left out. The fold takes about four fifths of the run, so the figure is
@@ -433,10 +434,12 @@ These points were not checked, or rest on an estimate, in the runs named
 above:
 
 * DRC of the top did not check density, and treated the tiles and SRAMs as
-  black boxes, as did LVS (top-whole-4). The tile passed DRC and LVS on its
-  own (tile-whole-2).
-* The antenna check of the top could not check the tile inputs, because the
-  tile LEF carries no gate area for them (top-whole-4).
+  black boxes, as did LVS (top-whole-5). The tile passed DRC and LVS on its
+  own (tile-whole-3).
+* The antenna checks of sign-off and of the flow read each tile output's
+  diffusion area on every layer. A stricter copy of the kit's antenna deck
+  marks four gates of the top over the ratio of 200 (202 to 248), three of
+  them on ``bki_wr_data`` nets from ``u_tile_4`` (release-1.0).
 * Parasitics come from the kit's nominal extraction rules. The maximum and
   minimum RC of the slow and fast corners are the nominal capacitance times
   1.12 and 0.88, an estimate.
@@ -450,7 +453,8 @@ above:
   the workload run.
 * The ``rst_n`` crossings are listed with their reason in the sign-off
   configuration and not verified, and the comparison of the top's
-  synthesized netlist with its RTL rests on random simulation for 11 of
-  34,033 compare points (top-whole-4).
-* ``make signoff`` has not been run from a clean checkout, and no whole run
-  of the top has given SIGNOFF PASS.
+  synthesized netlist with its RTL rests on random simulation for 14 of
+  34,033 compare points (top-whole-5).
+* The rebuild ran over three sessions, each stage at the last commit that
+  changed its inputs, so no single ``make signoff`` has run from synthesis
+  to the verdicts (release-1.0).

@@ -72,3 +72,5 @@ top-check-a,brookite_dpd,sign-off,-0.400,-0.400,-0.017,,,1610035,,"signoff run -
 clean-2-top-eco-b,brookite_dpd,ECO,-0.595,,0.001,,,,,"ECO stage at 3a636b5 (scripts of 47c5a2d), round 1 extraction: 5 electrical violations, no shift-mode hold miss (worst +0.013 ns, round 0 -0.013 ns at s_axi_rdata[16]); stopped in round 2, where the incremental global route legalized the design among the fillers for over 50 min"
 final-b,brookite_dpd,final,0.101,0.000,0.036,,0,1612704,108393,"clean rebuild: ECO stage at 8b3cfaa (7,924 s, two rounds: -4.234, -1.151, +0.101 ns; 0 electrical violations, no shift-mode hold miss) and final extraction; hold 0.067 slow, 0.036 fast; latency 3.15 to 5.00 ns slow"
 top-check-b,brookite_dpd,sign-off,0.101,0.000,0.036,,,1612704,,"signoff run --only (every layout and timing check but DRC) on final-b at 8b3cfaa: 21 of 21 checks pass (LVS, antenna, electrical, slack, IR, routing); own checks and hand-off checks pass on the same databases; DRC, bench, gatesim and the recorded whole run not run"
+tile-whole-3,brookite_tile,sign-off,0.313,,0.047,,0,506092,,"whole signoff run with --record at 441b6b9 (make signoff-tile, -j 4, 29 min) on the tile of clean-1: SIGNOFF PASS, 28 checks, figures unchanged"
+top-whole-5,brookite_dpd,sign-off,0.101,0.000,0.036,,0,1612704,108393,"whole signoff run with --record at 441b6b9 (make signoff-top, -j 11, 2 h 11 min, DRC 7,854 s) on final-b: SIGNOFF PASS, 30 checks, DRC and LVS clean; own checks pass on the same databases; power 291.5 mW, IR 0.142%"
