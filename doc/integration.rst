@@ -6,9 +6,9 @@ six instances of the hard macro ``brookite_tile``. The chip places it beside
 the capture source and the predistorter, with its capture and coefficient ports
 on the west edge and its AXI4-Lite slave, clocks and reset on the north edge.
 Ports and registers are specified in Interface. Every figure below names the
-run that measured it. Release 1.0 is the design of the clean rebuild, whose
-whole sign-off runs at both levels give SIGNOFF PASS (top-whole-5,
-tile-whole-3).
+run that measured it. Release 1.0 (commit f245838) is the design of the
+clean rebuild. Its whole sign-off runs at both levels give SIGNOFF PASS
+(top-whole-5, tile-whole-3), and so do its release runs (release-1.0).
 
 Clocks
 ------

@@ -212,10 +212,110 @@ layer::
       Cumulative area ratio:  204.24
       Required ratio: 14136.00 (Cumulative area)
 
-The tile's pin is on Metal2. The deck's result means that the tile's own
-wiring reaches it from the output buffer only through a higher metal, so
-while Metal2 is etched the wire stands on the top's gate alone (the
-tile's internal route was not read). The tile abstract written in
+The tile's pin is on Metal2, and inside the tile the net jogs on Metal3
+between the output buffer and the pin, so while Metal2 is etched the top's
+wire stands on the top's gate alone. In the tile's ``6_final.def``::
+
+    - bki_wr_data[3] ( PIN bki_wr_data[3] ) ( output3706 X ) + USE SIGNAL
+      + ROUTED Metal2 ( 132480 1000860 ) ( * 1001280 0 )
+      NEW Metal2 ( 132000 1000860 ) ( 132480 * )
+      NEW Metal2 ( 132000 989520 ) ( * 1000860 )
+      NEW Metal3 ( 127200 989520 ) ( 132000 * )
+      ...
+
+Of the tile's 152 outputs, all with Metal2 pins, 55 use Metal3 or a higher
+layer inside the tile. The deck marks only these three of the top's 912
+nets from tile outputs; why the others pass (shorter Metal2 at the top,
+or another diffusion on the net) was not read. The tile abstract written in
 tile-antenna-1 gives the figure without a layer. Correcting it changes the
 tile's views, and with them every stage of the top, so it was not done
 for this release (design review R28).
+
+Release runs at f245838
+-----------------------
+
+Release 1.0 is commit f245838, which carries the whole runs' figures in
+``runs/signoff.csv``. In the release clone, ``make flow`` at f245838 ran
+nothing, and ``signoff run --release`` ran at each level, each with its
+own ``--out``.
+
+The top's run (``-j 11``, 32 minutes, beside the tile's first) gave SIGNOFF
+PASS. Its DRC ran without the kit's extra rules, as the command does for a
+release of over 10,000 cells, and took 1,933 s::
+
+    PASS  drc          3 of 3 items passed, 1933 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: density was not checked
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS brookite_dpd: 31 passed; not applicable: frozen, rebuilt, faults
+
+The tile's first run (``-j 4``, beside the top's) failed on its mutants,
+with every other check passing and the record within its bounds::
+
+    FAIL  mutants      1 of 2 items passed, 1621 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+            note: survivor 27 (all): rtl/tile/brookite_rotation_control.v:289: bit 3 of a constant inverted in 'phase <= AHEAD_FIRST + 5'd3', ...
+    SIGNOFF FAIL brookite_tile (not signed off): 28 passed; failed: mutants; not applicable: frozen, macros, rebuilt, levels, faults
+
+Mutant 27 widens the look-ahead read's phase bound from 20 to 28, which
+the testbench notes give as equivalent with three multipliers. The whole
+run tile-whole-3 proved it so on the same RTL and the same mutated
+netlist (``mutated.v`` identical), and so caught 26 of 30::
+
+    ... &scorr; &put; dprove -r -m -j -F 2 -V 0 -A 8 -E 500"
+    No output failed in 7 frames.  Time =     0.12 sec
+    Reached limit on the number of timeframes (8).
+    Networks are equivalent.  Time =    12.06 sec
+
+The command runs each proof under ``prlimit --cpu=20``. In the release
+run the log of the same proof stops after the bounded step, with no
+verdict, so the proof was cut at its CPU limit and the mutant counted as a
+survivor. A second release run of the tile at f245838 (``-j 8``, the
+machine otherwise idle) ended the same way (25 of 30, mutants 0, 8, 11,
+26 and 27 surviving).
+
+A third release run of the tile at f245838, with two jobs (``-j 2``, 52
+minutes, nothing else running), reached the verdict in the same proof in
+14.36 s::
+
+    Reached limit on the number of timeframes (8).
+    Networks are equivalent.  Time =    14.36 sec
+
+and gave SIGNOFF PASS::
+
+    PASS  mutants      2 of 2 items passed, 2753 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS brookite_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Jobs
+     - Wall time
+     - Verdict
+   * - top, ``--release``
+     - 11
+     - 32 min
+     - SIGNOFF PASS, 31 checks
+   * - tile, ``--release``, first
+     - 4
+     - 27 min
+     - SIGNOFF FAIL, mutants 25 of 30 (proof of mutant 27 cut)
+   * - tile, ``--release``, second
+     - 8
+     - 14 min
+     - SIGNOFF FAIL, mutants 25 of 30 (proof of mutant 27 cut)
+   * - tile, ``--release``, third
+     - 2
+     - 52 min
+     - SIGNOFF PASS, 29 checks, mutants 26 of 30 and 19 of 20
+
+Both levels of release 1.0 therefore have a release run that says SIGNOFF
+PASS at f245838. The tile's mutant figure sits on the bar of 26 of 30 and
+depends on one proof that takes 12 to 15 s of a 20 s CPU limit, so a
+release run of the tile can fail on it where the machine is busy or runs
+many jobs. The testbench catches none of the tile's five survivors, for
+the reasons in the testbench notes, and none of them was given a new test.

@@ -74,3 +74,7 @@ final-b,brookite_dpd,final,0.101,0.000,0.036,,0,1612704,108393,"clean rebuild: E
 top-check-b,brookite_dpd,sign-off,0.101,0.000,0.036,,,1612704,,"signoff run --only (every layout and timing check but DRC) on final-b at 8b3cfaa: 21 of 21 checks pass (LVS, antenna, electrical, slack, IR, routing); own checks and hand-off checks pass on the same databases; DRC, bench, gatesim and the recorded whole run not run"
 tile-whole-3,brookite_tile,sign-off,0.313,,0.047,,0,506092,,"whole signoff run with --record at 441b6b9 (make signoff-tile, -j 4, 29 min) on the tile of clean-1: SIGNOFF PASS, 28 checks, figures unchanged"
 top-whole-5,brookite_dpd,sign-off,0.101,0.000,0.036,,0,1612704,108393,"whole signoff run with --record at 441b6b9 (make signoff-top, -j 11, 2 h 11 min, DRC 7,854 s) on final-b: SIGNOFF PASS, 30 checks, DRC and LVS clean; own checks pass on the same databases; power 291.5 mW, IR 0.142%"
+release-1.0-top,brookite_dpd,release,0.101,0.000,0.036,,0,1612704,108393,"signoff run --release at f245838 on final-b (-j 11, 32 min, DRC without the kit's extra rules 1,933 s): SIGNOFF PASS, 31 checks, record within bounds"
+release-1.0-tile-a,brookite_tile,release,0.313,,0.047,,0,506092,,"signoff run --release at f245838 (-j 4, beside the top's): SIGNOFF FAIL on mutants only, 25 of 30; the proof of equivalent mutant 27 was cut at the command's 20 s CPU limit"
+release-1.0-tile-b,brookite_tile,release,0.313,,0.047,,0,506092,,"signoff run --release at f245838 (-j 8, machine otherwise idle): SIGNOFF FAIL on mutants only, 25 of 30, the same proof cut"
+release-1.0-tile-c,brookite_tile,release,0.313,,0.047,,0,506092,,"signoff run --release at f245838 (-j 2, 52 min): mutant 27 proved equivalent in 14.36 s, 26 of 30 and 19 of 20; SIGNOFF PASS, 29 checks"
