@@ -226,7 +226,17 @@ wire stands on the top's gate alone. In the tile's ``6_final.def``::
 Of the tile's 152 outputs, all with Metal2 pins, 55 use Metal3 or a higher
 layer inside the tile. The deck marks only these three of the top's 912
 nets from tile outputs; why the others pass (shorter Metal2 at the top,
-or another diffusion on the net) was not read. The tile abstract written in
+or another diffusion on the net) was not read.
+
+A copy of the tile's abstract without ``ANTENNADIFFAREA`` on those 55
+outputs, kept outside the repository, was read with the top's
+``6_final.def`` of final-b in a fresh OpenROAD session, and
+``check_antennas`` then found exactly the three hold-buffer nets (Metal2
+cumulative ratios 204.24, 223.72 and 219.40 against 200). With the
+abstract as built it finds none. The ``mux2_1`` input is not among them.
+The abstract step can therefore leave out the diffusion area of every
+output whose tile net leaves the pin's layer, and the top's antenna repair
+would then see these nets. That change was not made for release 1.0. The tile abstract written in
 tile-antenna-1 gives the figure without a layer. Correcting it changes the
 tile's views, and with them every stage of the top, so it was not done
 for this release (design review R28).
