@@ -316,11 +316,11 @@ from three random start states and from all ones. Every one of them passed.
        at 202, whose driver, a top delay cell, joins its Metal3 wire only
        through a higher metal.
      - serious
-     - Not fixed. The abstract should leave out the diffusion area of
-       each output whose tile net leaves the pin's layer (55 of 152), so
-       that the top's antenna repair places diodes on these nets. With
-       such a copy of the abstract, ``check_antennas`` on final-b finds
-       the three hold-buffer nets. The change reruns every stage of the
-       top.
+     - The abstract leaves out the diffusion area of each output whose
+       tile net climbs above the pin's layer (55 of 152), so that the
+       top's antenna repair places diodes on these nets. With that
+       abstract, ``check_antennas`` on final-b finds the three
+       hold-buffer nets. The change came after release 1.0, and the top
+       has not been rebuilt with it.
      - the stricter deck on the GDS of final-b (release-1.0)
-     - open: four gates over 200 (202 to 248)
+     - open in release 1.0: four gates over 200 (202 to 248)

@@ -236,7 +236,13 @@ cumulative ratios 204.24, 223.72 and 219.40 against 200). With the
 abstract as built it finds none. The ``mux2_1`` input is not among them.
 The abstract step can therefore leave out the diffusion area of every
 output whose tile net leaves the pin's layer, and the top's antenna repair
-would then see these nets. That change was not made for release 1.0. The tile abstract written in
+would then see these nets. That change was not made for release 1.0. It
+was made to ``flow/tile/abstract.tcl`` afterwards: run on the tile's
+``6_final.odb`` in a scratch folder, the step printed::
+
+    antenna figures on 325 pins, no diffusion on 55 that climb above their layer
+
+and wrote a LEF identical to the copy above. The tile abstract written in
 tile-antenna-1 gives the figure without a layer. Correcting it changes the
 tile's views, and with them every stage of the top, so it was not done
 for this release (design review R28).

@@ -38,12 +38,40 @@ if {$view eq "lef"} {
   }
   close $file
 
+  # A diffusion protects the pin's layer only when the tile joins it there.
+  # Where the net climbs above the pin's layer, the top's wire on that
+  # layer stands on the top's gates alone while it is etched, so the
+  # diffusion area is left out. An unrouted net is taken as climbing.
+  proc joined_below_pin {bterm net} {
+    set pin_level 0
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set pin_level [expr {max($pin_level, [[$box getTechLayer] getRoutingLevel])}]
+      }
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      return 0
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $pin_level} {
+        return 0
+      }
+    }
+    return 1
+  }
+
   # gate and diffusion area behind each pin
   set pin_lines [dict create]
+  set climbing 0
   foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
     if {[$net getSigType] ni {SIGNAL CLOCK}} continue
     set areas [dict create GATE 0.0 DIFF 0.0]
+    set joined [joined_below_pin $bterm $net]
     foreach iterm [$net getITerms] {
       set master [[[$iterm getInst] getMaster] getName]
       if {![dict exists $cell_areas $master]} {
@@ -56,6 +84,10 @@ if {$view eq "lef"} {
           dict set areas $kind [expr {[dict get $areas $kind] + [dict get $cell_areas $master $pin $kind]}]
         }
       }
+    }
+    if {!$joined && [dict get $areas DIFF] > 0} {
+      dict set areas DIFF 0.0
+      incr climbing
     }
     set lines {}
     foreach kind {GATE DIFF} {
@@ -88,7 +120,7 @@ if {$view eq "lef"} {
   set file [open $lef_file w]
   puts -nonewline $file [join $lef \n]
   close $file
-  puts "antenna figures on $written pins"
+  puts "antenna figures on $written pins, no diffusion on $climbing that climb above their layer"
   exit
 }
 read_liberty [dict get $cell_libs $view]
