@@ -255,7 +255,23 @@ while 1 {
   global_route -start_incremental
   eco_edits
   source flow/common/fence_members.tcl
+
+  # Only new and resized cells move. The legalizer had moved u_control/_1022_
+  # one row in round 1 at 8b3cfaa, and its net, routed again, came out with
+  # 2.5 times the capacitance.
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $placed $name]} continue
+    if {[dict get $placed $name] ne [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} continue
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
   detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  puts "$eco_name round $round: [llength $held] cells held in place"
   global_connect
 
   set changed [changed_nets $pins $placed]

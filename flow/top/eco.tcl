@@ -13,14 +13,17 @@ set electrical_free_ports {scan_en scan_mode}
 #
 # Round 0 of the ECO at 51f2711 had 1,292 endpoints under the setup margin,
 # and a look at the worst 200 left the bank interfaces' a21o_1 gates to a
-# second round (-0.595 ns in round 1 at 3a636b5). Every endpoint under the
-# margin is looked at.
+# second round (-0.595 ns in round 1 at 3a636b5). A net that a round routes
+# again can come out longer: u_control/_1022_ (nor4_2) went from 0.106 to
+# 0.263 pF and its path from +0.781 to -1.151 ns in round 1 at 8b3cfaa. So
+# every path within slow_path_slack of failing is looked at.
 set slow_transition 0.5
-set slow_path_count 5000
+set slow_path_count 20000
+set slow_path_slack 1.0
 proc slow_drivers {} {
-  global setup_margin slow_transition slow_path_count
+  global slow_transition slow_path_count slow_path_slack
   set paths [find_timing_paths -path_delay max -scenes slow -path_group clk \
-    -group_path_count $slow_path_count -slack_max $setup_margin]
+    -group_path_count $slow_path_count -slack_max $slow_path_slack]
   set drivers {}
   foreach path $paths {
     foreach point [get_property $path points] {
