@@ -63,7 +63,12 @@ module brookite_control (
     wire is_clear = (write_kind == KIND_CLEAR);
     wire is_bank = write_kind[1];
     wire is_bank_write = (write_kind == KIND_BANK_WRITE);
-    wire refuse_write = fold_busy | solve_busy;
+    // A done flag is set one edge after its pulse, so a fold or solve counts
+    // as running through the pulse. It then always reads as busy or done,
+    // and commands and bank writes are judged on the same bits.
+    wire fold_running = fold_busy | fold_done;
+    wire solve_running = solve_busy | solve_done;
+    wire refuse_write = fold_running | solve_running;
 
     wire take_reset = write_event & is_command & write_payload[4];
     wire take_command = write_event & is_command & ~write_payload[4] & core_ready;
@@ -75,8 +80,8 @@ module brookite_control (
     // commands act after any core reset of the same write
     wire apply = take_command | (reset_waiting & ~core_reset_request & core_ready);
     wire arm_ok = write_payload[0] & ~capture_armed;
-    wire fold_ok = write_payload[1] & ~fold_busy & ~solve_busy;
-    wire solve_ok = write_payload[2] & ~write_payload[1] & ~fold_busy & ~solve_busy;
+    wire fold_ok = write_payload[1] & ~fold_running & ~solve_running;
+    wire solve_ok = write_payload[2] & ~write_payload[1] & ~fold_running & ~solve_running;
     wire command_error = (write_payload[0] & ~arm_ok) | (write_payload[1] & ~fold_ok) | (write_payload[2] & ~solve_ok);
 
     wire write_complete = apply | take_clear | refuse_bank | (bank_access & bank_write) | bank_finish;
@@ -95,7 +100,6 @@ module brookite_control (
             fold_new_acc <= 1'b0;
             solve_start <= 1'b0;
             bank_request <= 1'b0;
-            bank_access <= 1'b0;
             bank_capture <= 1'b0;
             bank_finish <= 1'b0;
         end else begin
@@ -115,7 +119,6 @@ module brookite_control (
                 fold_new_acc <= write_payload[3];
 
             bank_request <= start_bank;
-            bank_access <= bank_request;
             bank_capture <= bank_access & ~bank_write;
             bank_finish <= bank_capture;
 
@@ -127,6 +130,12 @@ module brookite_control (
             if ((read_request != read_done) & core_ready)
                 read_done <= read_request;
         end
+
+    // The access register has no asynchronous reset and clears at the first
+    // clk edge after rst_n falls, with bank_request already low. It selects
+    // the bank SRAM inputs, which must change only at clock edges.
+    always @(posedge clk)
+        bank_access <= bank_request;
 
     // bank access target
     always @(posedge clk)
@@ -170,7 +179,7 @@ module brookite_control (
         end
 
     assign status = {core_in_reset, command_error_flag, singular_flag, saturation_flag,
-                     solve_done_flag, fold_done_flag, solve_busy, fold_busy, capture_armed};
+                     solve_done_flag, fold_done_flag, solve_running, fold_running, capture_armed};
 
     // counters
     reg [31:0] fold_cycles;

@@ -29,7 +29,11 @@ module brookite_core_reset (
 
     // One release register per destination, placed beside it, so that the
     // release of each region meets recovery. The keep on each block stops
-    // synthesis from merging the copies.
+    // synthesis from merging the copies. The copies have no asynchronous
+    // reset and assert at the first clk edge after rst_n falls, so the bank
+    // SRAM inputs that their regions drive change only at clock edges.
+    wire copy_next = release_next & rst_n;
+
     reg front_copy;
     reg basis_copy;
     reg loop_copy;
@@ -41,67 +45,40 @@ module brookite_core_reset (
     reg tile_copy_5;
 
     (* keep *)
-    always @(posedge clk or negedge rst_n)
-        if (!rst_n)
-            front_copy <= 1'b0;
-        else
-            front_copy <= release_next;
+    always @(posedge clk)
+        front_copy <= copy_next;
 
     (* keep *)
-    always @(posedge clk or negedge rst_n)
-        if (!rst_n)
-            basis_copy <= 1'b0;
-        else
-            basis_copy <= release_next;
+    always @(posedge clk)
+        basis_copy <= copy_next;
 
     (* keep *)
-    always @(posedge clk or negedge rst_n)
-        if (!rst_n)
-            loop_copy <= 1'b0;
-        else
-            loop_copy <= release_next;
+    always @(posedge clk)
+        loop_copy <= copy_next;
 
     (* keep *)
-    always @(posedge clk or negedge rst_n)
-        if (!rst_n)
-            tile_copy_0 <= 1'b0;
-        else
-            tile_copy_0 <= release_next;
+    always @(posedge clk)
+        tile_copy_0 <= copy_next;
 
     (* keep *)
-    always @(posedge clk or negedge rst_n)
-        if (!rst_n)
-            tile_copy_1 <= 1'b0;
-        else
-            tile_copy_1 <= release_next;
+    always @(posedge clk)
+        tile_copy_1 <= copy_next;
 
     (* keep *)
-    always @(posedge clk or negedge rst_n)
-        if (!rst_n)
-            tile_copy_2 <= 1'b0;
-        else
-            tile_copy_2 <= release_next;
+    always @(posedge clk)
+        tile_copy_2 <= copy_next;
 
     (* keep *)
-    always @(posedge clk or negedge rst_n)
-        if (!rst_n)
-            tile_copy_3 <= 1'b0;
-        else
-            tile_copy_3 <= release_next;
+    always @(posedge clk)
+        tile_copy_3 <= copy_next;
 
     (* keep *)
-    always @(posedge clk or negedge rst_n)
-        if (!rst_n)
-            tile_copy_4 <= 1'b0;
-        else
-            tile_copy_4 <= release_next;
+    always @(posedge clk)
+        tile_copy_4 <= copy_next;
 
     (* keep *)
-    always @(posedge clk or negedge rst_n)
-        if (!rst_n)
-            tile_copy_5 <= 1'b0;
-        else
-            tile_copy_5 <= release_next;
+    always @(posedge clk)
+        tile_copy_5 <= copy_next;
 
     wire [8:0] release_copies = {tile_copy_5, tile_copy_4, tile_copy_3, tile_copy_2,
                                  tile_copy_1, tile_copy_0, basis_copy, loop_copy, front_copy};

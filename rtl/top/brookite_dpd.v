@@ -251,6 +251,7 @@ module brookite_dpd #(
     wire [31:0] capture_pd_write_data;
     wire [31:0] capture_obs_read_data;
     wire [31:0] capture_pd_read_data;
+    wire        capture_ready;
 
     brookite_capture u_capture (
         .clk(clk),
@@ -259,7 +260,7 @@ module brookite_dpd #(
         .arm(arm_start),
         .armed(capture_armed),
         .cap_valid(cap_valid),
-        .cap_ready(cap_ready),
+        .cap_ready(capture_ready),
         .cap_obs(cap_obs),
         .cap_pd(cap_pd),
         .sample_request(sample_request),
@@ -275,6 +276,10 @@ module brookite_dpd #(
         .sram_obs_read_data(capture_obs_read_data),
         .sram_pd_read_data(capture_pd_read_data)
     );
+
+    // The capture clears at the first clk edge after rst_n falls, with its
+    // core reset copy, but the port must refuse pairs from the fall on.
+    assign cap_ready = capture_ready & clk_rst_n;
 
     brookite_sram_capture u_cap_obs (
         .clk(clk),
@@ -477,6 +482,8 @@ module brookite_dpd #(
         .done(backsub_done)
     );
 
+    wire queue_coef_valid;
+
     brookite_coef_queue u_coef_queue (
         .clk(clk),
         .rst_n(core_rst_n[1]),
@@ -485,12 +492,15 @@ module brookite_dpd #(
         .in_ready(backsub_coef_ready),
         .in_index(backsub_coef_index),
         .in_data(backsub_coef_data),
-        .coef_valid(coef_valid),
+        .coef_valid(queue_coef_valid),
         .coef_ready(coef_ready),
         .coef_index(coef_index),
         .coef_data(coef_data),
         .taken(coef_taken)
     );
+
+    // offered coefficients are withdrawn as soon as rst_n falls
+    assign coef_valid = queue_coef_valid & clk_rst_n;
 
     // top access to the banks
     wire [5:0]   top_read_enable;
