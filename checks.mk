@@ -148,6 +148,17 @@ port-neighbours:
 flat-timing:
 	sta -no_init -exit scripts/flat_timing.tcl
 
+# the skew that the clk and cfg_clk pins may have, from the slack of the
+# paths between the two domains
+.PHONY: clock-skew-window clock-skew-window-demo
+clock-skew-window:
+	$(call OWN_STA,top,slow) scripts/clock_skew_window.tcl
+	$(call OWN_STA,top,fast) scripts/clock_skew_window.tcl
+
+# cfg_clk a whole clk period late must fail
+clock-skew-window-demo:
+	! CFG_CLK_TRAIL=8.695 $(call OWN_STA,top,slow) scripts/clock_skew_window.tcl
+
 # five tiles' parasitics of six must fail the annotation check
 flat-timing-demo:
 	@mkdir -p $(BUILD)/flat
@@ -171,7 +182,7 @@ ir-drop-sum-demo:
 # every level from the committed files, both whole runs of the command with
 # their figures recorded, and the project's own checks; each step runs
 # whatever the others give
-SIGNOFF_STEPS := signoff-tile signoff-top check-floorplan scan-flush insertion-delay port-neighbours flat-timing ir-drop-sum
+SIGNOFF_STEPS := signoff-tile signoff-top check-floorplan scan-flush insertion-delay port-neighbours flat-timing clock-skew-window ir-drop-sum
 
 .PHONY: signoff signoff-tile signoff-top
 signoff: flow
