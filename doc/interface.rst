@@ -148,12 +148,12 @@ AXI4-Lite port
 Reads and writes may be outstanding at the same time. Only one of each is
 accepted at once: ``awready`` and ``wready`` rise together once both
 ``awvalid`` and ``wvalid`` are high, and ``arready`` is high whenever no read
-is in progress. Writes ignore ``wstrb`` and ``*prot``, and bits [1:0] of
-both addresses are ignored. An address that names no register answers
-SLVERR, and a write to a read-only register is ignored with OKAY. No
-handshake is accepted while ``rst_n`` is low or its release has not reached
-the ``cfg_clk`` domain. An access that
-needs the core (a command, a bank access or a counter read) waits, with no
+is in progress, except in the ``cfg_clk`` cycle after an R handshake. Writes
+ignore ``wstrb`` and ``*prot``, and bits [1:0] of both addresses are ignored.
+An address that names no register answers SLVERR, and a write to a read-only
+register is ignored with OKAY. No handshake is accepted while ``rst_n`` is low
+or its release has not reached the ``cfg_clk`` domain. An access that needs
+the core (a command, a bank access or a counter read) waits, with no
 response, while the core domain is in reset.
 
 Register map
@@ -293,8 +293,10 @@ the array for one cycle and uses port A of the bank in that cycle, so a read
 of the array that is in flight is not disturbed, and the array continues with
 the same data. Port B is never used by AXI. Each bank access freezes exactly one
 cycle. The only other stall cause is a sample that the basis generator has not
-finished when the broadcast needs it, which happens only while the fold waits
-for the capture, so in a fold of samples captured before it starts,
+finished when the broadcast needs it, which happens only while a fold that has
+sent its first sample waits for the capture. A fold that waits for its first
+sample is not frozen, so ``STALL_CYCLES`` leaves that wait out and
+``FOLD_CYCLES`` counts it. In a fold of samples captured before it starts,
 ``STALL_CYCLES`` equals the number of bank accesses. A ``BANK_WDATA`` write while a
 fold or a solve is busy is refused with SLVERR and changes nothing, since the
 word may be in a read-modify-write. A refused write does not freeze the
