@@ -62,10 +62,10 @@ for ``j = 23, 0 <= i <= 22``. For each sample, each entry receives
    R(i,j).I = sat(R(i,j).I + rne(pr, acc_shift), 32)
    R(i,j).Q = sat(R(i,j).Q + rne(pq, acc_shift), 32)
 
-``acc_shift`` is 0 to 31. In the first block of a fold started with the
-new-accumulation bit, the old value is taken as zero. A clamp in either part
-sets the sticky saturation status. With more than four multipliers a tile adds
-the products of two samples in one visit, each rounded on its own and the sum
+``acc_shift`` is 0 to 31. The first sample of a fold started with ``NEW_ACC``
+adds to zero in place of the stored value. A clamp in either part sets the
+sticky saturation status. With more than four multipliers a tile adds the
+products of two samples in one visit, each rounded on its own and the sum
 saturated after each addition, which is the same as two visits.
 
 Prepare

@@ -145,16 +145,34 @@ in reset.
 AXI4-Lite port
 --------------
 
-Reads and writes may be outstanding at the same time. Only one of each is
-accepted at once: ``awready`` and ``wready`` rise together once both
-``awvalid`` and ``wvalid`` are high, and ``arready`` is high whenever no read
-is in progress, except in the ``cfg_clk`` cycle after an R handshake. Writes
-ignore ``wstrb`` and ``*prot``, and bits [1:0] of both addresses are ignored.
-An address that names no register answers SLVERR, and a write to a read-only
-register is ignored with OKAY. No handshake is accepted while ``rst_n`` is low
-or its release has not reached the ``cfg_clk`` domain. An access that needs
-the core (a command, a bank access or a counter read) waits, with no
-response, while the core domain is in reset.
+Reads and writes may be outstanding at the same time, and only one of each
+is accepted at once. ``arready`` is high whenever no read is in progress,
+except in the ``cfg_clk`` cycle after an R handshake. Writes ignore ``wstrb``
+and ``*prot``, and bits [1:0] of both addresses are ignored. An address that
+names no register answers SLVERR, and a write to a read-only register is
+ignored with OKAY. No handshake is accepted while ``rst_n`` is low or its
+release has not reached the ``cfg_clk`` domain. An access that needs the core
+(a command, a ``BANK_ADDR`` or ``BANK_WDATA`` write, or a counter read) waits,
+with no response, while the core domain is in reset.
+
+.. list-table:: Register file timing
+   :header-rows: 1
+
+   * - Signal
+     - Timing
+   * - ``awready`` and ``wready``
+     - rise together at the first ``cfg_clk`` edge that sees ``awvalid`` and
+       ``wvalid`` both high with no write in progress, so the handshake is at
+       the next edge
+   * - ``bvalid`` of a ``BANK_ADDR`` write or of a write that does not need
+       the core
+     - rises at the first ``cfg_clk`` edge after the handshake
+   * - ``rvalid`` of a register read
+     - rises at the first ``cfg_clk`` edge after the AR handshake, with the
+       register's value at that edge
+   * - ``rvalid`` of a counter read
+     - rises at the second ``cfg_clk`` edge after the AR handshake, with the
+       counter's value one ``clk`` cycle after the first
 
 Register map
 ------------
@@ -170,14 +188,17 @@ Register map
      - ``CMD``
      - W, reads 0
      - [0] ``ARM`` arm a capture; [1] ``FOLD`` start a fold; [2] ``SOLVE``
-       start a solve; [3] ``NEW_ACC`` with ``FOLD``, the first block adds to
-       zero; [4] ``CORE_RESET`` reset the core domain
+       start a solve; [3] ``NEW_ACC`` with ``FOLD``, the first sample of the
+       fold adds to zero in place of the stored value; [4] ``CORE_RESET``
+       reset the core domain
    * - 0x04
      - ``STATUS``
      - R, W1C
      - [0] capture armed; [1] fold busy; [2] solve busy; [3] fold done;
-       [4] solve done; [5] saturation; [6] singular; [7] command error;
-       [8] core in reset. Bits 3 to 7 are sticky and cleared by writing 1.
+       [4] solve done; [5] saturation, set by a clamp of a fold addition or
+       of a coefficient at ``coef_``, and by no other; [6] singular;
+       [7] command error; [8] core in reset. Bits 3 to 7 are sticky and
+       cleared by writing 1.
    * - 0x08
      - ``SHIFT``
      - RW
@@ -232,10 +253,14 @@ Register map
      - RW
      - k = 0 to 22: [3:0] ``a_k``; [7:4] ``b_k``; [9:8] ``q_k``
 
-Every RW field resets to zero under ``rst_n``. The core reset leaves ``SHIFT``,
-``BLOCKS``, ``TERM`` and ``BANK_*`` as they are and clears the status bits and
-the counters. ``ROTATIONS`` and ``LOOP_MAX`` are cleared by a solve start, the
-other counters as their description says.
+Bits that the table does not list read 0, and writes to them are ignored.
+
+Every RW field resets to zero under ``rst_n``, and ``rst_n`` also clears the
+counters and ``BANK_RDATA``. The core reset leaves ``SHIFT``, ``BLOCKS``,
+``TERM`` and ``BANK_*`` as they are and clears the status bits and the
+counters. ``ROTATIONS`` and ``LOOP_MAX`` are cleared by a solve start.
+``FOLD_CYCLES`` and ``SOLVE_CYCLES`` restart at 0 when the fold or solve
+starts and count while it runs.
 
 A sticky status bit whose event comes in the same cycle as the write that
 clears it stays set.
@@ -244,15 +269,20 @@ clears it stays set.
 takes effect within a few cycles. A fold reads ``BLOCKS`` once, at its start,
 and reads ``TERM`` and ``acc_shift`` throughout. A solve reads ``block_shift``
 and ``coef_shift`` throughout. Software must not write a field while a fold
-or solve that reads it is busy, because the result is then not defined.
+or solve that reads it is busy, because the result is then not defined. A
+write that leaves a field's value unchanged is allowed at any time.
 
 Commands
 --------
 
 ``CMD`` bits act once per write, in the order ``CORE_RESET``, ``ARM``,
 ``FOLD``, ``SOLVE``. The core sees each write as one event, however long the
-``cfg_clk`` cycle is held. With ``CORE_RESET`` the other bits act after the
-core reset and are judged against the state it leaves. Each of ``ARM``,
+``cfg_clk`` cycle is held. A command acts at the fourth ``clk`` edge after the
+``clk`` edge of its AW/W handshake. At that edge an ``ARM`` on an empty buffer
+raises ``cap_ready``, ``FOLD`` or ``SOLVE`` sets busy, and ``CORE_RESET``
+begins the core reset. The core reset lasts 8 cycles from that edge, and the
+other bits of the same write act at the second ``clk`` edge after it ends and
+are judged against the state it leaves. Each of ``ARM``,
 ``FOLD`` and ``SOLVE`` is judged alone: a refused bit sets the command error,
 and the other bits of the same write still act. ``NEW_ACC`` without ``FOLD``
 is ignored, and a write with no command bit set changes nothing.
@@ -327,7 +357,8 @@ Resets
      - both domains, every control register, the capture and the queues
      - 4 ``cfg_clk`` cycles (8 ``clk`` cycles)
    * - ``CMD.CORE_RESET``
-     - the ``clk`` domain alone, for 8 cycles from the command
+     - the ``clk`` domain alone, for 8 cycles from the fourth ``clk`` edge
+       after its handshake
      - fixed by the design
 
 ``rst_n`` is asserted asynchronously and released through a two-stage
@@ -428,8 +459,9 @@ Verification).
        access) and region 1 is not specified.
      - ``resets``
    * - An access that needs the core during the core reset
-     - Waits without a response. ``STATUS`` and the other registers of the
-       register file are answered, ``STATUS`` with bit 8 set.
+     - Waits without a response. ``STATUS``, ``BANK_RDATA`` and the other
+       registers of the register file are answered, ``STATUS`` with bit 8
+       set.
      - ``resets``
    * - ``rst_n`` and an AXI4-Lite transfer in progress
      - The transfer ends without a response, and every control register
@@ -443,7 +475,8 @@ Tile ports
 
 ``brookite_tile`` is placed six times (``u_tile_0`` to ``u_tile_5``). Every
 output is driven by a register, and every input except ``ctl_stall`` and
-``ctl_tile`` is registered before use.
+``ctl_tile`` is registered before use. While ``rst_n`` is low, ``bk*_rd_en``,
+``bk*_wr_en``, ``pv_valid`` and ``ctl_saturated`` are low.
 
 .. list-table::
    :header-rows: 1
@@ -504,7 +537,8 @@ output is driven by a register, and every input except ``ctl_stall`` and
    * - ``ctl_saturated``
      - out
      - 1
-     - a fold addition clamped, high for one unfrozen cycle
+     - high for one unfrozen cycle for each entry update whose I or Q
+       addition clamped
    * - ``bki_rd_en``, ``bki_rd_addr``
      - out
      - 1, 8
