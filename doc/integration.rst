@@ -172,12 +172,18 @@ either clock. A power-up follows these steps:
      - the ``clk`` domain alone
      - 8 ``clk`` cycles, set by the block
 
-Every control register is cleared asynchronously, the tiles' through a copy
-of the core reset register beside each tile, so clearing needs no clock
-edge. The minimum length is the one that the ``resets`` run of the testbench
-applies, alone and together with the core reset. That run passes on the RTL
-and on the synthesized and final netlists (top-whole-5). The first transfer
-on each port is accepted in the first cycle after the release.
+When ``rst_n`` falls, the register file and the request and handshake
+registers of the ``clk`` domain are cleared at once, and ``cap_ready`` and
+``coef_valid`` fall with them. The core (capture, basis generator, fold, loop
+side and the six tiles) is cleared through a copy of the core reset register
+beside each destination. These copies, the stall copies and the bank access
+register assert at the first ``clk`` edge after ``rst_n`` falls, so every bank
+SRAM input changes only at a ``clk`` edge. Both clocks must therefore run
+while ``rst_n`` is low, as the minimum length requires. The minimum length is
+the one that the ``resets`` run of the testbench applies, alone and together
+with the core reset. That run passes on the RTL and on the synthesized and
+final netlists (top-whole-5). The first transfer on each port is accepted in
+the first cycle after the release.
 
 ``CMD.CORE_RESET`` answers its write once the core is out of reset. It
 abandons a running fold or solve, keeps the configuration registers and

@@ -198,7 +198,9 @@ Register map
        [4] solve done; [5] saturation, set by a clamp of a fold addition or
        of a coefficient at ``coef_``, and by no other; [6] singular;
        [7] command error; [8] core in reset. Bits 3 to 7 are sticky and
-       cleared by writing 1.
+       cleared by writing 1. A fold or solve reads as busy from its start
+       until its done bit is set, and a saturation or singular bit that it
+       sets is set at the latest with its done bit.
    * - 0x08
      - ``SHIFT``
      - RW
@@ -361,16 +363,17 @@ Resets
        after its handshake
      - fixed by the design
 
-``rst_n`` is asserted asynchronously and released through a two-stage
-synchronizer in each domain, so both domains are out of reset at most three
-``cfg_clk`` edges after ``rst_n`` rises. During the core reset, ``cap_ready``
-and ``coef_valid`` are low, the capture is disarmed, a running fold or solve
-is abandoned, the accumulated matrix is left in the banks (a fold with
-``NEW_ACC`` starts afresh), and the AXI write that gave the command is
-answered once the core is out of reset. The first transfer after either reset
-is accepted in the first cycle after its release. No reset acts on the
-``cfg_clk`` domain alone. The outcome of a reset in mid-transfer is given
-under Requests that meet.
+When ``rst_n`` falls, the register file is cleared and ``cap_ready`` and
+``coef_valid`` fall at once, and the core enters reset at the next ``clk``
+edge. ``rst_n`` is released through a two-stage synchronizer in each domain,
+so both domains are out of reset at most three ``cfg_clk`` edges after
+``rst_n`` rises. During the core reset, ``cap_ready`` and ``coef_valid`` are
+low, the capture is disarmed, a running fold or solve is abandoned, the
+accumulated matrix is left in the banks (a fold with ``NEW_ACC`` starts
+afresh), and the AXI write that gave the command is answered once the core is
+out of reset. The first transfer after either reset is accepted in the first
+cycle after its release. No reset acts on the ``cfg_clk`` domain alone. The
+outcome of a reset in mid-transfer is given under Requests that meet.
 
 Freeze
 ------
@@ -463,11 +466,14 @@ Verification).
        registers of the register file are answered, ``STATUS`` with bit 8
        set.
      - ``resets``
-   * - ``rst_n`` and an AXI4-Lite transfer in progress
+   * - ``rst_n`` during an AXI4-Lite transfer, a fold or a solve
      - The transfer ends without a response, and every control register
-       returns to its reset value. A ``BANK_WDATA`` write whose frozen cycle
-       came before the reset has written its word, otherwise the word is
-       unchanged. The master must be reset with the block.
+       returns to its reset value. The banks are left as ``CMD.CORE_RESET``
+       leaves them: region 0 holds whole samples (Bank access), region 1 is
+       not specified after a solve that the reset cuts, and every other word
+       is unchanged. A ``BANK_WDATA`` write whose frozen cycle came before
+       the reset has written its word, otherwise the word is unchanged. The
+       master must be reset with the block.
      - ``resets`` (commands only)
 
 Tile ports
