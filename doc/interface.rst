@@ -600,7 +600,9 @@ value 23.
 
 **Solve.** ``ctl_solve`` comes once the prepare pass has filled region 1.
 The tile then reads row 0 of its columns into its row registers, reads row 1
-ahead into a second set, and sends the first pivot (tile 0, column 0). Each
+ahead into a second set, and sends the first pivot (tile 0, column 0). Tile 0
+sends the first pivot 10 unfrozen cycles after ``ctl_solve``, and a tile takes
+rotations from then on. Each
 rotation arrives on ``rb_`` with ``rb_valid`` for one unfrozen cycle, and the
 tile counts row i and stage k itself. For rotation (i, k) it updates every
 owned column j > k, reading T(k, j) from region 1 (or using zero when
