@@ -145,16 +145,34 @@ in reset.
 AXI4-Lite port
 --------------
 
-Reads and writes may be outstanding at the same time. Only one of each is
-accepted at once: ``awready`` and ``wready`` rise together once both
-``awvalid`` and ``wvalid`` are high, and ``arready`` is high whenever no read
-is in progress. Writes ignore ``wstrb`` and ``*prot``, and bits [1:0] of
-both addresses are ignored. An address that names no register answers
-SLVERR, and a write to a read-only register is ignored with OKAY. No
-handshake is accepted while ``rst_n`` is low or its release has not reached
-the ``cfg_clk`` domain. An access that
-needs the core (a command, a bank access or a counter read) waits, with no
-response, while the core domain is in reset.
+Reads and writes may be outstanding at the same time, and only one of each
+is accepted at once. ``arready`` is high whenever no read is in progress,
+except in the ``cfg_clk`` cycle after an R handshake. Writes ignore ``wstrb``
+and ``*prot``, and bits [1:0] of both addresses are ignored. An address that
+names no register answers SLVERR, and a write to a read-only register is
+ignored with OKAY. No handshake is accepted while ``rst_n`` is low or its
+release has not reached the ``cfg_clk`` domain. An access that needs the core
+(a command, a ``BANK_ADDR`` or ``BANK_WDATA`` write, or a counter read) waits,
+with no response, while the core domain is in reset.
+
+.. list-table:: Register file timing
+   :header-rows: 1
+
+   * - Signal
+     - Timing
+   * - ``awready`` and ``wready``
+     - rise together at the first ``cfg_clk`` edge that sees ``awvalid`` and
+       ``wvalid`` both high with no write in progress, so the handshake is at
+       the next edge
+   * - ``bvalid`` of a ``BANK_ADDR`` write or of a write that does not need
+       the core
+     - rises at the first ``cfg_clk`` edge after the handshake
+   * - ``rvalid`` of a register read
+     - rises at the first ``cfg_clk`` edge after the AR handshake, with the
+       register's value at that edge
+   * - ``rvalid`` of a counter read
+     - rises at the second ``cfg_clk`` edge after the AR handshake, with the
+       counter's value one ``clk`` cycle after the first
 
 Register map
 ------------
@@ -170,14 +188,19 @@ Register map
      - ``CMD``
      - W, reads 0
      - [0] ``ARM`` arm a capture; [1] ``FOLD`` start a fold; [2] ``SOLVE``
-       start a solve; [3] ``NEW_ACC`` with ``FOLD``, the first block adds to
-       zero; [4] ``CORE_RESET`` reset the core domain
+       start a solve; [3] ``NEW_ACC`` with ``FOLD``, the first sample of the
+       fold adds to zero in place of the stored value; [4] ``CORE_RESET``
+       reset the core domain
    * - 0x04
      - ``STATUS``
      - R, W1C
      - [0] capture armed; [1] fold busy; [2] solve busy; [3] fold done;
-       [4] solve done; [5] saturation; [6] singular; [7] command error;
-       [8] core in reset. Bits 3 to 7 are sticky and cleared by writing 1.
+       [4] solve done; [5] saturation, set by a clamp of a fold addition or
+       of a coefficient at ``coef_``, and by no other; [6] singular;
+       [7] command error; [8] core in reset. Bits 3 to 7 are sticky and
+       cleared by writing 1. A fold or solve reads as busy from its start
+       until its done bit is set, and a saturation or singular bit that it
+       sets is set at the latest with its done bit.
    * - 0x08
      - ``SHIFT``
      - RW
@@ -232,10 +255,14 @@ Register map
      - RW
      - k = 0 to 22: [3:0] ``a_k``; [7:4] ``b_k``; [9:8] ``q_k``
 
-Every RW field resets to zero under ``rst_n``. The core reset leaves ``SHIFT``,
-``BLOCKS``, ``TERM`` and ``BANK_*`` as they are and clears the status bits and
-the counters. ``ROTATIONS`` and ``LOOP_MAX`` are cleared by a solve start, the
-other counters as their description says.
+Bits that the table does not list read 0, and writes to them are ignored.
+
+Every RW field resets to zero under ``rst_n``, and ``rst_n`` also clears the
+counters and ``BANK_RDATA``. The core reset leaves ``SHIFT``, ``BLOCKS``,
+``TERM`` and ``BANK_*`` as they are and clears the status bits and the
+counters. ``ROTATIONS`` and ``LOOP_MAX`` are cleared by a solve start.
+``FOLD_CYCLES`` and ``SOLVE_CYCLES`` restart at 0 when the fold or solve
+starts and count while it runs.
 
 A sticky status bit whose event comes in the same cycle as the write that
 clears it stays set.
@@ -244,15 +271,20 @@ clears it stays set.
 takes effect within a few cycles. A fold reads ``BLOCKS`` once, at its start,
 and reads ``TERM`` and ``acc_shift`` throughout. A solve reads ``block_shift``
 and ``coef_shift`` throughout. Software must not write a field while a fold
-or solve that reads it is busy, because the result is then not defined.
+or solve that reads it is busy, because the result is then not defined. A
+write that leaves a field's value unchanged is allowed at any time.
 
 Commands
 --------
 
 ``CMD`` bits act once per write, in the order ``CORE_RESET``, ``ARM``,
 ``FOLD``, ``SOLVE``. The core sees each write as one event, however long the
-``cfg_clk`` cycle is held. With ``CORE_RESET`` the other bits act after the
-core reset and are judged against the state it leaves. Each of ``ARM``,
+``cfg_clk`` cycle is held. A command acts at the fourth ``clk`` edge after the
+``clk`` edge of its AW/W handshake. At that edge an ``ARM`` on an empty buffer
+raises ``cap_ready``, ``FOLD`` or ``SOLVE`` sets busy, and ``CORE_RESET``
+begins the core reset. The core reset lasts 8 cycles from that edge, and the
+other bits of the same write act at the second ``clk`` edge after it ends and
+are judged against the state it leaves. Each of ``ARM``,
 ``FOLD`` and ``SOLVE`` is judged alone: a refused bit sets the command error,
 and the other bits of the same write still act. ``NEW_ACC`` without ``FOLD``
 is ignored, and a write with no command bit set changes nothing.
@@ -293,8 +325,10 @@ the array for one cycle and uses port A of the bank in that cycle, so a read
 of the array that is in flight is not disturbed, and the array continues with
 the same data. Port B is never used by AXI. Each bank access freezes exactly one
 cycle. The only other stall cause is a sample that the basis generator has not
-finished when the broadcast needs it, which happens only while the fold waits
-for the capture, so in a fold of samples captured before it starts,
+finished when the broadcast needs it, which happens only while a fold that has
+sent its first sample waits for the capture. A fold that waits for its first
+sample is not frozen, so ``STALL_CYCLES`` leaves that wait out and
+``FOLD_CYCLES`` counts it. In a fold of samples captured before it starts,
 ``STALL_CYCLES`` equals the number of bank accesses. A ``BANK_WDATA`` write while a
 fold or a solve is busy is refused with SLVERR and changes nothing, since the
 word may be in a read-modify-write. A refused write does not freeze the
@@ -325,19 +359,21 @@ Resets
      - both domains, every control register, the capture and the queues
      - 4 ``cfg_clk`` cycles (8 ``clk`` cycles)
    * - ``CMD.CORE_RESET``
-     - the ``clk`` domain alone, for 8 cycles from the command
+     - the ``clk`` domain alone, for 8 cycles from the fourth ``clk`` edge
+       after its handshake
      - fixed by the design
 
-``rst_n`` is asserted asynchronously and released through a two-stage
-synchronizer in each domain, so both domains are out of reset at most three
-``cfg_clk`` edges after ``rst_n`` rises. During the core reset, ``cap_ready``
-and ``coef_valid`` are low, the capture is disarmed, a running fold or solve
-is abandoned, the accumulated matrix is left in the banks (a fold with
-``NEW_ACC`` starts afresh), and the AXI write that gave the command is
-answered once the core is out of reset. The first transfer after either reset
-is accepted in the first cycle after its release. No reset acts on the
-``cfg_clk`` domain alone. The outcome of a reset in mid-transfer is given
-under Requests that meet.
+When ``rst_n`` falls, the register file is cleared and ``cap_ready`` and
+``coef_valid`` fall at once, and the core enters reset at the next ``clk``
+edge. ``rst_n`` is released through a two-stage synchronizer in each domain,
+so both domains are out of reset at most three ``cfg_clk`` edges after
+``rst_n`` rises. During the core reset, ``cap_ready`` and ``coef_valid`` are
+low, the capture is disarmed, a running fold or solve is abandoned, the
+accumulated matrix is left in the banks (a fold with ``NEW_ACC`` starts
+afresh), and the AXI write that gave the command is answered once the core is
+out of reset. The first transfer after either reset is accepted in the first
+cycle after its release. No reset acts on the ``cfg_clk`` domain alone. The
+outcome of a reset in mid-transfer is given under Requests that meet.
 
 Freeze
 ------
@@ -426,14 +462,18 @@ Verification).
        access) and region 1 is not specified.
      - ``resets``
    * - An access that needs the core during the core reset
-     - Waits without a response. ``STATUS`` and the other registers of the
-       register file are answered, ``STATUS`` with bit 8 set.
+     - Waits without a response. ``STATUS``, ``BANK_RDATA`` and the other
+       registers of the register file are answered, ``STATUS`` with bit 8
+       set.
      - ``resets``
-   * - ``rst_n`` and an AXI4-Lite transfer in progress
+   * - ``rst_n`` during an AXI4-Lite transfer, a fold or a solve
      - The transfer ends without a response, and every control register
-       returns to its reset value. A ``BANK_WDATA`` write whose frozen cycle
-       came before the reset has written its word, otherwise the word is
-       unchanged. The master must be reset with the block.
+       returns to its reset value. The banks are left as ``CMD.CORE_RESET``
+       leaves them: region 0 holds whole samples (Bank access), region 1 is
+       not specified after a solve that the reset cuts, and every other word
+       is unchanged. A ``BANK_WDATA`` write whose frozen cycle came before
+       the reset has written its word, otherwise the word is unchanged. The
+       master must be reset with the block.
      - ``resets`` (commands only)
 
 Tile ports
@@ -441,7 +481,8 @@ Tile ports
 
 ``brookite_tile`` is placed six times (``u_tile_0`` to ``u_tile_5``). Every
 output is driven by a register, and every input except ``ctl_stall`` and
-``ctl_tile`` is registered before use.
+``ctl_tile`` is registered before use. While ``rst_n`` is low, ``bk*_rd_en``,
+``bk*_wr_en``, ``pv_valid`` and ``ctl_saturated`` are low.
 
 .. list-table::
    :header-rows: 1
@@ -502,7 +543,8 @@ output is driven by a register, and every input except ``ctl_stall`` and
    * - ``ctl_saturated``
      - out
      - 1
-     - a fold addition clamped, high for one unfrozen cycle
+     - high for one unfrozen cycle for each entry update whose I or Q
+       addition clamped
    * - ``bki_rd_en``, ``bki_rd_addr``
      - out
      - 1, 8
@@ -558,7 +600,9 @@ value 23.
 
 **Solve.** ``ctl_solve`` comes once the prepare pass has filled region 1.
 The tile then reads row 0 of its columns into its row registers, reads row 1
-ahead into a second set, and sends the first pivot (tile 0, column 0). Each
+ahead into a second set, and sends the first pivot (tile 0, column 0). Tile 0
+sends the first pivot 10 unfrozen cycles after ``ctl_solve``, and a tile takes
+rotations from then on. Each
 rotation arrives on ``rb_`` with ``rb_valid`` for one unfrozen cycle, and the
 tile counts row i and stage k itself. For rotation (i, k) it updates every
 owned column j > k, reading T(k, j) from region 1 (or using zero when
