@@ -1,7 +1,7 @@
 # checks: the model, the testbench through sign-off, the early constraint
 # runs and the floorplan targets; `make ci` is what CI runs
 SIGNOFF_OUT := $(BUILD)/signoff
-CHECKS := model bench-top bench-tile mutants coverage-top coverage-tile four-state-reset four-state-reset-demo tile-place top-synth early-tile early-top check-floorplan-tile check-floorplan-demo
+CHECKS := model bench-top bench-tile mutants coverage-top coverage-tile four-state-reset four-state-reset-demo bank-reset bank-reset-demo tile-place top-synth early-tile early-top check-floorplan-tile check-floorplan-demo
 
 .PHONY: ci test $(CHECKS)
 test: model bench-top
@@ -46,6 +46,22 @@ four-state-reset: $(RESET_SIM)
 four-state-reset-demo: $(RESET_SIM)
 	! vvp -n $(RESET_SIM) +no_reset
 
+# rst_n falling in mid-cycle during bank accesses and array writes, with no
+# bank SRAM input changing between clk edges
+BANK_RESET_SIM := $(BUILD)/bank_reset/sim
+
+$(BANK_RESET_SIM): tb/reset/brookite_reset_bank_tb.v $(TOP_RTL) $(wildcard tb/models/*.v)
+	@mkdir -p $(dir $@)
+	iverilog -g2012 -o $@ -s brookite_reset_bank_tb $^
+
+bank-reset: $(BANK_RESET_SIM)
+	vvp -n $(BANK_RESET_SIM)
+
+# one bank input moved between edges must fail
+bank-reset-demo: $(BANK_RESET_SIM)
+	! vvp -n $(BANK_RESET_SIM) +inject_glitch > $(BUILD)/bank_reset/demo.log
+	grep "between resets: .* bank input changes between clk edges" $(BUILD)/bank_reset/demo.log
+
 # every check as a make job with a log of its own, the long ones first
 CI_DIR := $(BUILD)/ci
 CI_LONG := tile-place top-synth mutants coverage-top coverage-tile bench-top bench-tile
@@ -65,6 +81,7 @@ CI_PRODUCT_top-synth := $(BUILD)/$(TOP)/1_synth.v
 $(CI_DIR)/early-tile $(CI_DIR)/check-floorplan-tile $(CI_DIR)/check-floorplan-demo: $(CI_DIR)/tile-place
 $(CI_DIR)/early-top: $(CI_DIR)/top-synth
 $(CI_DIR)/four-state-reset-demo: $(CI_DIR)/four-state-reset
+$(CI_DIR)/bank-reset-demo: $(CI_DIR)/bank-reset
 
 $(addprefix $(CI_DIR)/,$(CHECKS)): $(CI_DIR)/%:
 	@start=$$(date +%s); result=pass; \
