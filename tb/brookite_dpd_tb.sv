@@ -48,6 +48,7 @@ module brookite_dpd_tb;
   localparam int READY_LOW = 1;
   localparam int READY_RANDOM = 2;
   localparam int READY_STRETCH = 3;
+  localparam int READY_HOLD = 4;
 
   // the bench's own cycle counts may differ from the counters by the command
   // crossing and, for the fold, by the status polling interval
@@ -209,6 +210,17 @@ module brookite_dpd_tb;
   bit coef_held;
   logic [4:0] coef_held_index;
   logic [35:0] coef_held_data;
+  bit coef_release;
+
+  // started folds and solves, for the busy-or-done rule of STATUS
+  bit fold_watched;
+  bit fold_ended;
+  int fold_watch_resets;
+  int fold_watch_count;
+  bit solve_watched;
+  bit solve_ended;
+  int solve_watch_resets;
+  int solve_watch_count;
 
   // results of the last fold and solve
   longint fold_cycles_register;
@@ -387,6 +399,46 @@ module brookite_dpd_tb;
       capture_closing = 0;
   endfunction
 
+  // Every STATUS value read after a FOLD has acted shows fold busy or fold
+  // done until software clears fold done, and the same holds for a SOLVE.
+  // A command acts unless a fold or solve that the bench has not yet seen
+  // end is running, so the bench can follow this without looking inside.
+  function automatic bit fold_running();
+    return fold_watched && !fold_ended && fold_watch_resets == reset_count;
+  endfunction
+
+  function automatic bit solve_running();
+    return solve_watched && !solve_ended && solve_watch_resets == reset_count;
+  endfunction
+
+  function automatic void status_rule_write(input logic [7:0] address, input logic [31:0] data);
+    if (address == REG_CMD && (data & CMD_CORE_RESET) != 0) begin
+      fold_watched = 0;
+      solve_watched = 0;
+    end
+    if (address == REG_STATUS && (data & ST_FOLD_DONE) != 0)
+      fold_watched = 0;
+    if (address == REG_STATUS && (data & ST_SOLVE_DONE) != 0)
+      solve_watched = 0;
+  endfunction
+
+  function automatic void status_rule_command(input logic [31:0] bits);
+    bit idle;
+    idle = !fold_running() && !solve_running();
+    if ((bits & CMD_FOLD) != 0 && idle) begin
+      fold_watched = 1;
+      fold_ended = 0;
+      fold_watch_resets = reset_count;
+      fold_watch_count++;
+    end
+    if ((bits & CMD_SOLVE) != 0 && (bits & CMD_FOLD) == 0 && idle) begin
+      solve_watched = 1;
+      solve_ended = 0;
+      solve_watch_resets = reset_count;
+      solve_watch_count++;
+    end
+  endfunction
+
   // axi4-lite master
 
   task automatic axi_write_run(input logic [7:0] address, input logic [31:0] data,
@@ -442,6 +494,7 @@ module brookite_dpd_tb;
     write_accepts = write_accepts + 1;
     if (address == REG_CMD)
       note_command(data);
+    status_rule_write(address, data);
     resets = reset_count;
 
     forever begin
@@ -460,6 +513,8 @@ module brookite_dpd_tb;
     end
     write_response_edge = clk_edges;
     response = int'(response_code);
+    if (address == REG_CMD && response == OKAY)
+      status_rule_command(data);
     write_busy = 0;
   endtask
 
@@ -471,6 +526,8 @@ module brookite_dpd_tb;
     logic [1:0] response_code;
     logic [31:0] response_data;
     longint start;
+    int fold_watch;
+    int solve_watch;
     while (read_busy)
       clk_step();
     read_busy = 1;
@@ -500,6 +557,8 @@ module brookite_dpd_tb;
     read_accept_edge = clk_edges;
     read_accept_cfg_edges = cfg_edges_since_release;
     resets = reset_count;
+    fold_watch = (fold_watched && fold_watch_resets == reset_count) ? fold_watch_count : 0;
+    solve_watch = (solve_watched && solve_watch_resets == reset_count) ? solve_watch_count : 0;
 
     forever begin
       #(cfg_sample_gap_ns);
@@ -519,8 +578,27 @@ module brookite_dpd_tb;
     read_response_edge = clk_edges;
     data = response_data;
     response = int'(response_code);
+    if (address == REG_STATUS && response == OKAY)
+      check_status_rule(data, fold_watch, solve_watch);
     read_busy = 0;
   endtask
+
+  // the watch numbers are those of the fold and solve started when the
+  // read was accepted, 0 for none
+  function automatic void check_status_rule(input logic [31:0] value, input int fold_watch, input int solve_watch);
+    if (fold_watch != 0) begin
+      if ((value & (ST_FOLD_BUSY | ST_FOLD_DONE)) == 0)
+        fail($sformatf("STATUS 0x%03h read after a FOLD shows neither fold busy nor fold done", value));
+      if ((value & ST_FOLD_BUSY) == 0 && fold_watch == fold_watch_count)
+        fold_ended = 1;
+    end
+    if (solve_watch != 0) begin
+      if ((value & (ST_SOLVE_BUSY | ST_SOLVE_DONE)) == 0)
+        fail($sformatf("STATUS 0x%03h read after a SOLVE shows neither solve busy nor solve done", value));
+      if ((value & ST_SOLVE_BUSY) == 0 && solve_watch == solve_watch_count)
+        solve_ended = 1;
+    end
+  endfunction
 
   task automatic axi_write(input logic [7:0] address, input logic [31:0] data, output int response);
     axi_write_run(address, data, 0, response);
@@ -725,6 +803,7 @@ module brookite_dpd_tb;
       READY_HIGH: return 1'b1;
       READY_LOW: return 1'b0;
       READY_RANDOM: return $urandom_range(0, 3) != 0;
+      READY_HOLD: return coef_count < TERMS - 4 || coef_release;
       default: begin
         if (!coef_seen)
           return 1'b0;
@@ -746,6 +825,7 @@ module brookite_dpd_tb;
     coef_held = 0;
     coef_stretch_low = 1;
     coef_stretch_left = $urandom_range(300, 800);
+    coef_release = 0;
     coef_expect = 1;
   endfunction
 
@@ -1520,7 +1600,125 @@ module brookite_dpd_tb;
   endtask
 
   task automatic test_backpressure();
-    run_case("workload", READY_STRETCH, 0);
+    longint fold_edge;
+    longint first_done;
+    load_case("workload");
+    configure_case(0);
+    clear_status();
+    capture_and_fold(fold_edge);
+    poll_fold_end(fold_edge, 0, first_done);
+    finish_fold(fold_edge, 0);
+    solve_case(READY_STRETCH, 0);
+    status_sweep(first_done);
+  endtask
+
+  // status sweep
+
+  // STATUS read back to back from the given cycle of a fold until it shows
+  // the fold done. Returns the cycle of the first read accepted after the
+  // fold ended, and checks that the read before it came 8 cycles earlier.
+  task automatic poll_fold_end(input longint fold_edge, input longint from_offset, output longint done_offset);
+    logic [31:0] value;
+    longint previous;
+    wait_until_edge(fold_edge + from_offset);
+    previous = -1;
+    forever begin
+      read_status(value);
+      if ((value & ST_FOLD_DONE) != 0)
+        break;
+      previous = read_accept_edge - fold_edge;
+      if (previous > 40000)
+        fatal("fold not done 40000 cycles after its command");
+    end
+    done_offset = read_accept_edge - fold_edge;
+    if (previous < 0 || done_offset - previous != 8)
+      fail($sformatf("fold end not straddled by back-to-back reads (%0d and %0d cycles after FOLD)",
+                     previous, done_offset));
+  endtask
+
+  // Coefficient 0 is taken a chosen number of cycles from the address
+  // handshake of a STATUS read. Coefficients 3 to 0 wait in the full queue
+  // with coef_ready low and are taken in four cycles once it rises, and six
+  // reads back to back put an address handshake every 8 cycles around the
+  // take. Returns the take's offset from each handshake.
+  task automatic solve_take_sweep(input int shift, ref int offsets [$]);
+    longint first_read;
+    longint take;
+    longint read_edges [$];
+    logic [31:0] value;
+    write_ok(REG_STATUS, ST_SOLVE_DONE);
+    coef_start(READY_HOLD, 1);
+    command(CMD_SOLVE);
+    wait (coef_count == TERMS - 4);
+    clk_steps(400);
+    if (coef_held == 0 || coef_count != TERMS - 4)
+      fail($sformatf("coefficient %0d not waiting after 400 cycles with coef_ready low", coef_index));
+
+    cfg_align();
+    first_read = clk_edges + 2;
+    take = first_read + 20 + longint'(shift);
+    fork
+      repeat (6) begin
+        read_status(value);
+        read_edges.push_back(read_accept_edge);
+      end
+      begin
+        wait_until_edge(take - 5);
+        #(quarter_ns);
+        coef_release = 1;
+      end
+    join
+    wait_coefficients(100);
+    if (coef_last_edge != take || read_edges[0] != first_read)
+      fail($sformatf("coefficient 0 taken at cycle %0d with the first read at %0d, planned %0d and %0d",
+                     coef_last_edge, read_edges[0], take, first_read));
+    foreach (read_edges[i])
+      offsets.push_back(int'(coef_last_edge - read_edges[i]));
+    solve_results(1);
+    coef_abandon();
+  endtask
+
+  // Three more folds start their back-to-back STATUS reads 2, 4 and 6 cycles
+  // later against the fold's end than the first, so that together the reads
+  // meet every cfg_clk edge near the end, and eight solves put the take of
+  // coefficient 0 at every clk offset from -16 to 16 of a read's address
+  // handshake.
+  task automatic status_sweep(input longint first_done);
+    longint fold_edge;
+    longint done_offset;
+    bit fold_phases [4];
+    int offsets [$];
+    bit covered [int];
+    int lowest;
+    int highest;
+    fold_phases[0] = 1;
+    for (int pass = 1; pass < 4; pass++) begin
+      command(CMD_ARM);
+      stream_block(0, 2);
+      command(CMD_FOLD | new_acc_bit());
+      fold_edge = write_accept_edge;
+      poll_fold_end(fold_edge, first_done - 42 + 2 * pass, done_offset);
+      fold_phases[((int'(done_offset - first_done) % 8 + 8) % 8) / 2] = 1;
+      write_ok(REG_STATUS, ST_FOLD_DONE);
+    end
+    foreach (fold_phases[i])
+      if (!fold_phases[i])
+        fail($sformatf("no fold read at phase %0d of the fold end", 2 * i));
+
+    for (int shift = -4; shift < 4; shift++)
+      solve_take_sweep(shift, offsets);
+    lowest = offsets[0];
+    highest = offsets[0];
+    foreach (offsets[i]) begin
+      covered[offsets[i]] = 1;
+      lowest = offsets[i] < lowest ? offsets[i] : lowest;
+      highest = offsets[i] > highest ? offsets[i] : highest;
+    end
+    for (int offset = -16; offset <= 16; offset++)
+      if (!covered.exists(offset))
+        fail($sformatf("no STATUS read %0d cycles from the take of coefficient 0", offset));
+    $display("status sweep: fold ends read at 4 phases, coefficient 0 taken %0d to %0d cycles from a read",
+             lowest, highest);
   endtask
 
   // axi run
@@ -2155,6 +2353,15 @@ module brookite_dpd_tb;
     coef_held = 0;
     coef_held_index = 5'h0;
     coef_held_data = 36'h0;
+    coef_release = 0;
+    fold_watched = 0;
+    fold_ended = 0;
+    fold_watch_resets = 0;
+    fold_watch_count = 0;
+    solve_watched = 0;
+    solve_ended = 0;
+    solve_watch_resets = 0;
+    solve_watch_count = 0;
     fold_cycles_register = 0;
     solve_cycles_register = 0;
     loop_max_register = 0;
@@ -2194,7 +2401,8 @@ module brookite_dpd_tb;
     case (test_name)
       "blocks": watchdog_cycles = 160000;
       "capture_mid_fold": watchdog_cycles = 300000;
-      "stalls", "backpressure", "resets", "singular": watchdog_cycles = 90000;
+      "stalls", "resets", "singular": watchdog_cycles = 90000;
+      "backpressure": watchdog_cycles = 260000;
       "axi": watchdog_cycles = 40000;
       default: watchdog_cycles = 60000;
     endcase
