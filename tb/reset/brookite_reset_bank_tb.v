@@ -105,7 +105,7 @@ module brookite_reset_bank_tb;
         `BANK_PINS(u_bank_q_3), `BANK_PINS(u_bank_i_3), `BANK_PINS(u_bank_q_2), `BANK_PINS(u_bank_i_2),
         `BANK_PINS(u_bank_q_1), `BANK_PINS(u_bank_i_1), `BANK_PINS(u_bank_q_0), `BANK_PINS(u_bank_i_0)};
 
-    // writes presented on port A, bank n in bit n (I banks even, Q banks odd)
+    // port A writes, I banks in even bits
 `define BANK_WRITE(bank) (dut.bank.u_sram.A_MEN & dut.bank.u_sram.A_WEN)
 
     wire [11:0] bank_writes = {
@@ -164,7 +164,7 @@ module brookite_reset_bank_tb;
         end
     endtask
 
-    // bank contents, word 256 x bank + address
+    // bank contents, 256 words per bank
     reg [31:0] saved [0:12 * BANK_WORDS - 1];
     reg [31:0] current [0:12 * BANK_WORDS - 1];
     integer word;
@@ -226,8 +226,7 @@ module brookite_reset_bank_tb;
         end
     endtask
 
-    // axi4-lite master, inputs driven 1 ns after a cfg_clk edge; a transfer
-    // cut by rst_n ends without its response
+    // axi4-lite write, left without its response when rst_n cuts it
     task axi_write;
         input [7:0] address;
         input [31:0] data;
@@ -313,8 +312,8 @@ module brookite_reset_bank_tb;
     reg [8 * 60 - 1:0] label;
     real offset;
 
-    // rst_n falls at offset ns after the edge that starts the current cycle
-    // and is held for the minimum of 8 clk cycles
+    // rst_n low from offset ns into the current cycle, for the minimum of 8
+    // clk cycles
     task reset_at;
         input [8 * 40 - 1:0] what;
         begin
