@@ -474,7 +474,7 @@ Verification).
        is unchanged. A ``BANK_WDATA`` write whose frozen cycle came before
        the reset has written its word, otherwise the word is unchanged. The
        master must be reset with the block.
-     - ``resets`` (commands only)
+     - ``resets`` (commands only), bank reset bench
 
 Tile ports
 ----------
