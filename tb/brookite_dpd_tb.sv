@@ -221,13 +221,18 @@ module brookite_dpd_tb;
   int injector_spacing;
   int injector_accesses;
   int injector_phase_accesses;
+  int injector_writes;
   int injector_responses;
+  longint injector_command_edge;
   bit injector_draining;
   int injector_checked;
+  int injector_unchecked;
+  int injector_open_checks;
   longint injector_edges [$];
-  int check_tile;
-  int check_bank;
-  int check_word;
+
+  // frozen cycles that a testbench around this one adds at the stall
+  // register, each as the edge that starts it
+  longint injected_edges [$];
 
   function automatic void fail(input string message);
     failures++;
@@ -970,28 +975,56 @@ module brookite_dpd_tb;
       fail($sformatf("solve_cycles %0d is over 7,000", solve_cycles_register));
   endtask
 
+  task automatic present_write(input logic [7:0] address, input logic [31:0] data);
+    bit address_fire;
+    longint presented;
+    cfg_align();
+    s_axi_awaddr = address;
+    s_axi_wdata = data;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    presented = clk_edges;
+    do begin
+      #(cfg_sample_gap_ns);
+      address_fire = s_axi_awready;
+      if (s_axi_awready != s_axi_wready)
+        fail($sformatf("write 0x%02h: awready %0b and wready %0b differ", address, s_axi_awready, s_axi_wready));
+      cfg_step();
+      if (clk_edges - presented > AXI_TIMEOUT)
+        fatal($sformatf("write 0x%02h not accepted in %0d cycles", address, AXI_TIMEOUT));
+    end while (!address_fire);
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+  endtask
+
   // Writes of BANK_ADDR are paced to injector_spacing cycles on average and
-  // may be presented before the previous write is answered. A region 0 word
-  // is checked by a read of BANK_RDATA, presented once its write is answered,
-  // since AXI orders a read after a write only then. The next write waits
-  // until that read is accepted, and its response is taken beside it.
-  task automatic inject_bank_reads(input bit check_region0);
+  // may be presented before the previous write is answered. A command given
+  // to the task goes first, and the first BANK_ADDR write follows it without
+  // waiting for its response. A region 0 word is checked by a read of
+  // BANK_RDATA, presented once its write is answered, since AXI orders a read
+  // after a write only then. The next write goes on meanwhile, so the writes
+  // keep the port's pace.
+  task automatic inject_bank_reads(input bit check_region0, input logic [31:0] command_bits);
     int tile;
     int bank;
     int word;
     bit check;
-    bit address_fire;
-    bit response_fire;
     longint phase_start;
-    longint presented;
     longint drain_start;
     while (write_busy)
       clk_step();
     write_busy = 1;
-    phase_start = clk_edges;
+    injector_writes = 0;
     injector_phase_accesses = 0;
     injector_responses = 0;
     injector_draining = 0;
+    injector_open_checks = 0;
+    if (command_bits != 0) begin
+      present_write(REG_CMD, command_bits);
+      injector_writes++;
+      injector_command_edge = clk_edges;
+    end
+    phase_start = clk_edges;
     fork
       bank_write_responses();
     join_none
@@ -1003,44 +1036,31 @@ module brookite_dpd_tb;
       check = check_region0 && region0_entry(tile, word);
       wait_until_edge(phase_start + longint'(injector_spacing) * longint'(injector_phase_accesses) +
                       longint'($urandom_range(0, injector_spacing)) - longint'(injector_spacing / 2));
-      cfg_align();
-      s_axi_awaddr = REG_BANK_ADDR;
-      s_axi_wdata = bank_address(tile, bank, word);
-      s_axi_awvalid = 1'b1;
-      s_axi_wvalid = 1'b1;
-      presented = clk_edges;
-      do begin
-        #(cfg_sample_gap_ns);
-        address_fire = s_axi_awready;
-        if (s_axi_awready != s_axi_wready)
-          fail($sformatf("BANK_ADDR write: awready %0b and wready %0b differ", s_axi_awready, s_axi_wready));
-        cfg_step();
-        if (clk_edges - presented > AXI_TIMEOUT)
-          fatal($sformatf("BANK_ADDR write not accepted in %0d cycles", AXI_TIMEOUT));
-      end while (!address_fire);
-      s_axi_awvalid = 1'b0;
-      s_axi_wvalid = 1'b0;
+      present_write(REG_BANK_ADDR, bank_address(tile, bank, word));
+      injector_writes++;
       injector_accesses++;
       injector_phase_accesses++;
       injector_edges.push_back(clk_edges);
       if (check) begin
-        do begin
-          #(cfg_sample_gap_ns);
-          response_fire = s_axi_bvalid && s_axi_bready;
-          cfg_step();
-          if (clk_edges - presented > AXI_TIMEOUT)
-            fatal($sformatf("BANK_ADDR write got no response in %0d cycles", AXI_TIMEOUT));
-        end while (!response_fire);
-        start_region0_check(tile, bank, word);
+        injector_open_checks++;
+        fork
+          automatic int response = injector_writes;
+          automatic int position = injector_edges.size() - 1;
+          automatic int check_tile = tile;
+          automatic int check_bank = bank;
+          automatic int check_word = word;
+          region0_check(response, position, check_tile, check_bank, check_word);
+        join_none
       end
     end
 
     injector_draining = 1;
     drain_start = clk_edges;
-    while (injector_responses < injector_phase_accesses || read_busy) begin
+    while (injector_responses < injector_writes || injector_open_checks > 0) begin
       clk_step();
       if (clk_edges - drain_start > AXI_TIMEOUT)
-        fatal($sformatf("%0d of %0d BANK_ADDR writes answered", injector_responses, injector_phase_accesses));
+        fatal($sformatf("%0d of %0d writes answered, %0d checks open", injector_responses, injector_writes,
+                        injector_open_checks));
     end
     write_busy = 0;
   endtask
@@ -1051,7 +1071,7 @@ module brookite_dpd_tb;
     logic [1:0] response_code;
     start = clk_edges;
     cfg_align();
-    while (!injector_draining || injector_responses < injector_phase_accesses) begin
+    while (!injector_draining || injector_responses < injector_writes) begin
       #(cfg_sample_gap_ns);
       response_fire = s_axi_bvalid && s_axi_bready;
       response_code = s_axi_bresp;
@@ -1060,23 +1080,29 @@ module brookite_dpd_tb;
         injector_responses++;
         start = clk_edges;
         if (response_code != OKAY)
-          fail($sformatf("BANK_ADDR write answered %0d", response_code));
+          fail($sformatf("write answered %0d in the stall run", response_code));
       end
       if (clk_edges - start > AXI_TIMEOUT)
         fatal($sformatf("no BANK_ADDR write response in %0d cycles", AXI_TIMEOUT));
     end
   endtask
 
-  // returns once the read is accepted and checks the word when it comes
-  task automatic start_region0_check(input int tile, input int bank, input int word);
+  // The read names the word of the last BANK_ADDR write answered before it
+  // is accepted. A later write accepted before the read makes the word
+  // ambiguous, and the read is then left unchecked.
+  task automatic region0_check(input int response, input int position, input int tile, input int bank,
+                               input int word);
     bit address_fire;
+    bit response_fire;
+    logic [1:0] response_code;
+    logic [31:0] value;
+    logic [31:0] expected;
     longint start;
+    longint accept_edge;
+    wait (injector_responses >= response);
     while (read_busy)
       clk_step();
     read_busy = 1;
-    check_tile = tile;
-    check_bank = bank;
-    check_word = word;
     cfg_align();
     s_axi_araddr = REG_BANK_RDATA;
     s_axi_arvalid = 1'b1;
@@ -1089,17 +1115,8 @@ module brookite_dpd_tb;
         fatal($sformatf("BANK_RDATA read not accepted in %0d cycles", AXI_TIMEOUT));
     end while (!address_fire);
     s_axi_arvalid = 1'b0;
-    fork
-      finish_region0_check();
-    join_none
-  endtask
+    accept_edge = clk_edges;
 
-  task automatic finish_region0_check();
-    bit response_fire;
-    logic [1:0] response_code;
-    logic [31:0] value;
-    logic [31:0] expected;
-    longint start;
     start = clk_edges;
     do begin
       #(cfg_sample_gap_ns);
@@ -1110,28 +1127,55 @@ module brookite_dpd_tb;
       if (clk_edges - start > AXI_TIMEOUT)
         fatal($sformatf("BANK_RDATA read got no response in %0d cycles", AXI_TIMEOUT));
     end while (!response_fire);
-    expected = region0_words[check_tile * 256 + check_bank * 128 + check_word][31:0];
-    if (response_code != OKAY || value !== expected)
-      fail($sformatf("tile %0d bank %0d word %0d reads 0x%08h (response %0d), expected 0x%08h",
-                     check_tile, check_bank, check_word, value, response_code, expected));
-    injector_checked++;
     read_busy = 0;
+
+    if (injector_edges.size() > position + 1 && injector_edges[position + 1] < accept_edge) begin
+      injector_unchecked++;
+    end else begin
+      expected = region0_words[tile * 256 + bank * 128 + word][31:0];
+      if (response_code != OKAY || value !== expected)
+        fail($sformatf("tile %0d bank %0d word %0d reads 0x%08h (response %0d), expected 0x%08h",
+                       tile, bank, word, value, response_code, expected));
+      injector_checked++;
+    end
+    injector_open_checks--;
   endtask
 
-  // Only the bank reads accepted inside the phase count toward its rate, so
-  // the reads that wait for the bench to see the phase end add nothing.
+  function automatic int injected_since(input longint first_edge);
+    int count;
+    count = 0;
+    foreach (injected_edges[i])
+      if (injected_edges[i] > first_edge)
+        count++;
+    return count;
+  endfunction
+
+  // Only the frozen cycles caused inside the phase count toward its rate, so
+  // the reads that wait for the bench to see the phase end add nothing. A
+  // bank read counts at its handshake and an injected stall at its frozen
+  // cycle. The command's write holds the write channel through the phase's
+  // first eight cycles, so a phase whose only stalls are bank reads is held to
+  // one in eight of the cycles after those.
   task automatic check_stall_rate(input string phase, input longint first_edge, input longint last_edge);
     longint cycles;
-    int accesses;
+    longint counted;
+    int reads;
+    int injected;
     cycles = last_edge - first_edge;
-    accesses = 0;
+    reads = 0;
     foreach (injector_edges[i])
       if (injector_edges[i] > first_edge && injector_edges[i] <= last_edge)
-        accesses++;
-    $display("%s: %0d cycles, %0d bank reads, one cycle in %0.2f frozen", phase, cycles, accesses,
-             real'(cycles) / real'(accesses > 0 ? accesses : 1));
-    if (longint'(accesses) * 9 < cycles)
-      fail($sformatf("%s: %0d bank reads in %0d cycles, fewer than one in nine", phase, accesses, cycles));
+        reads++;
+    injected = 0;
+    foreach (injected_edges[i])
+      if (injected_edges[i] > first_edge && injected_edges[i] <= last_edge)
+        injected++;
+    counted = (injected == 0) ? cycles - 8 : cycles;
+    $display("%s: %0d cycles, %0d bank reads, %0d injected, one cycle in %0.2f frozen", phase, cycles, reads,
+             injected, real'(cycles) / real'(reads + injected > 0 ? reads + injected : 1));
+    if (longint'(reads + injected) * 8 < counted)
+      fail($sformatf("%s: %0d frozen cycles in %0d cycles (%0d counted), fewer than one in eight", phase,
+                     reads + injected, cycles, counted));
   endtask
 
   task automatic test_stalls();
@@ -1140,6 +1184,7 @@ module brookite_dpd_tb;
     logic [31:0] value;
     logic [31:0] config_value;
     int checked;
+    int frozen;
     load_case("workload");
     if (case_blocks != 1)
       fatal("the stall run needs a one-block case");
@@ -1148,52 +1193,53 @@ module brookite_dpd_tb;
     command(CMD_ARM);
     stream_block(0, 2);
 
-    command(CMD_FOLD | new_acc_bit());
-    fold_edge = write_accept_edge;
     injector_stop = 0;
     injector_accesses = 0;
     injector_checked = 0;
+    injector_unchecked = 0;
     injector_edges.delete();
     fork
-      inject_bank_reads(0);
+      inject_bank_reads(0, CMD_FOLD | new_acc_bit());
       begin
         wait_status(ST_FOLD_DONE, 60000, value);
         injector_stop = 1;
       end
     join
-    expect_register(REG_STALL_CYCLES, injector_accesses, "STALL_CYCLES against the bench's bank reads in the fold");
+    fold_edge = injector_command_edge;
+    frozen = injector_accesses + injected_since(fold_edge);
+    expect_register(REG_STALL_CYCLES, frozen, "STALL_CYCLES against the bank reads and injected stalls in the fold");
     read_ok(REG_FOLD_CYCLES, value);
     check_stall_rate("fold", fold_edge, fold_edge + longint'(value));
     read_ok(REG_CONFIG, config_value);
-    if ((longint'(value) - longint'(injector_accesses)) * longint'(config_value[3:0]) > 27000 * 4)
+    if ((longint'(value) - longint'(frozen)) * longint'(config_value[3:0]) > 27000 * 4)
       fail($sformatf("fold took %0d unfrozen cycles (%0d cycles, %0d frozen), over 27,000 scaled by N / 4 at N = %0d",
-                     longint'(value) - longint'(injector_accesses), value, injector_accesses, config_value[3:0]));
+                     longint'(value) - longint'(frozen), value, frozen, config_value[3:0]));
     write_ok(REG_STATUS, ST_FOLD_DONE);
 
     coef_start(READY_RANDOM, 1);
-    command(CMD_SOLVE);
-    solve_edge = write_accept_edge;
     injector_stop = 0;
     injector_accesses = 0;
     injector_edges.delete();
     fork
-      inject_bank_reads(1);
+      inject_bank_reads(1, CMD_SOLVE);
       begin
         wait_coefficients(60000);
         wait_status(ST_SOLVE_DONE, 2000, value);
         injector_stop = 1;
       end
     join
-    expect_register(REG_STALL_CYCLES, injector_accesses, "STALL_CYCLES against the bench's bank reads in the solve");
+    solve_edge = injector_command_edge;
+    frozen = injector_accesses + injected_since(solve_edge);
+    expect_register(REG_STALL_CYCLES, frozen, "STALL_CYCLES against the bank reads and injected stalls in the solve");
     check_stall_rate("solve", solve_edge, coef_last_edge);
-    $display("%0d region 0 words checked in the solve", injector_checked);
+    $display("%0d region 0 words checked in the solve, %0d left unchecked", injector_checked, injector_unchecked);
     solve_results(1);
     coef_abandon();
 
     checked = injector_checked;
     injector_stop = 0;
     fork
-      inject_bank_reads(1);
+      inject_bank_reads(1, 32'h0);
       begin
         wait (injector_checked >= checked + 32);
         injector_stop = 1;
@@ -2162,9 +2208,13 @@ module brookite_dpd_tb;
     injector_stop = 0;
     injector_accesses = 0;
     injector_checked = 0;
+    injector_unchecked = 0;
+    injector_open_checks = 0;
     injector_spacing = 8;
     injector_phase_accesses = 0;
+    injector_writes = 0;
     injector_responses = 0;
+    injector_command_edge = 0;
     injector_draining = 0;
     cap_ready_fault = 1'b0;
     capture_pairs = 0;
