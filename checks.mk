@@ -1,7 +1,7 @@
 # checks: the model, the testbench through sign-off, the early constraint
 # runs and the floorplan targets; `make ci` is what CI runs
 SIGNOFF_OUT := $(BUILD)/signoff
-CHECKS := model bench-top bench-tile mutants coverage-top coverage-tile four-state-reset four-state-reset-demo tile-place top-synth early-tile early-top check-floorplan-tile check-floorplan-demo
+CHECKS := model bench-top bench-tile mutants coverage-top coverage-tile four-state-reset four-state-reset-demo stall-bench stall-bench-demo tile-place top-synth early-tile early-top check-floorplan-tile check-floorplan-demo
 
 .PHONY: ci test $(CHECKS)
 test: model bench-top
@@ -46,9 +46,36 @@ four-state-reset: $(RESET_SIM)
 four-state-reset-demo: $(RESET_SIM)
 	! vvp -n $(RESET_SIM) +no_reset
 
+# The sustained run with stalls injected at random cycles beside the bank
+# reads. The testbench's main process becomes one C++ function of some
+# 240,000 lines, which the compiler takes over half an hour to optimize, so
+# the bench is built at -O0.
+STALL_DIR := $(BUILD)/stall_bench
+STALL_SIM := $(STALL_DIR)/sim
+STALL_RUN := +test=stalls +bank_spacing=16 +stall_percent=9 +period_ns=8.695
+
+$(STALL_SIM): tb/stalls/brookite_stall_tb.sv tb/brookite_dpd_tb.sv $(TOP_RTL) $(wildcard tb/models/*.v)
+	@mkdir -p $(STALL_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
+	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --top-module brookite_stall_tb \
+	  -Mdir $(STALL_DIR) -o sim $^ > $(STALL_DIR)/build.log 2>&1
+
+# $(1) plusargs, $(2) log; passes on a last line of BENCH PASS and no BENCH FAIL
+stall_run = { $(STALL_SIM) $(1) > $(2) 2>&1; status=$$?; grep -E '^(fold|solve):|BENCH' $(2); \
+  test $$status = 0 && ! grep -q 'BENCH FAIL' $(2) && grep -v '^- ' $(2) | tail -1 | grep -qx 'BENCH PASS'; }
+
+stall-bench: $(STALL_SIM)
+	$(call stall_run,$(STALL_RUN) +seed=1,$(STALL_DIR)/seed1.log)
+	$(call stall_run,$(STALL_RUN) +seed=2,$(STALL_DIR)/seed2.log)
+
+# bank reads alone, ten cycles apart on average, must fail the rate check
+stall-bench-demo: $(STALL_SIM)
+	! $(call stall_run,+test=stalls +bank_spacing=10 +stall_percent=0 +period_ns=8.695 +seed=1,$(STALL_DIR)/demo.log)
+	grep 'fewer than one in eight' $(STALL_DIR)/demo.log
+
 # every check as a make job with a log of its own, the long ones first
 CI_DIR := $(BUILD)/ci
-CI_LONG := tile-place top-synth mutants coverage-top coverage-tile bench-top bench-tile
+CI_LONG := tile-place top-synth mutants coverage-top coverage-tile bench-top bench-tile stall-bench
 
 # The tile's synthesis and placement are the longest chain, so it and the
 # checks on its results keep normal priority and the simulations fill the
@@ -65,6 +92,7 @@ CI_PRODUCT_top-synth := $(BUILD)/$(TOP)/1_synth.v
 $(CI_DIR)/early-tile $(CI_DIR)/check-floorplan-tile $(CI_DIR)/check-floorplan-demo: $(CI_DIR)/tile-place
 $(CI_DIR)/early-top: $(CI_DIR)/top-synth
 $(CI_DIR)/four-state-reset-demo: $(CI_DIR)/four-state-reset
+$(CI_DIR)/stall-bench-demo: $(CI_DIR)/stall-bench
 
 $(addprefix $(CI_DIR)/,$(CHECKS)): $(CI_DIR)/%:
 	@start=$$(date +%s); result=pass; \
