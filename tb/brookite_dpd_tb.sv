@@ -242,6 +242,16 @@ module brookite_dpd_tb;
   int injector_open_checks;
   longint injector_edges [$];
 
+  // region 0 checks waiting for a read, in the order of their writes
+  typedef struct {
+    int response;
+    int position;
+    int tile;
+    int bank;
+    int word;
+  } region0_read_t;
+  region0_read_t region0_reads [$];
+
   // frozen cycles that a testbench around this one adds at the stall
   // register, each as the edge that starts it
   longint injected_edges [$];
@@ -1123,14 +1133,7 @@ module brookite_dpd_tb;
       injector_edges.push_back(clk_edges);
       if (check) begin
         injector_open_checks++;
-        fork
-          automatic int response = injector_writes;
-          automatic int position = injector_edges.size() - 1;
-          automatic int check_tile = tile;
-          automatic int check_bank = bank;
-          automatic int check_word = word;
-          region0_check(response, position, check_tile, check_bank, check_word);
-        join_none
+        region0_reads.push_back('{injector_writes, injector_edges.size() - 1, tile, bank, word});
       end
     end
 
@@ -1219,6 +1222,19 @@ module brookite_dpd_tb;
       injector_checked++;
     end
     injector_open_checks--;
+  endtask
+
+  // Region 0 checks run in turn in one process, started with the monitors. A
+  // fork with automatic variables inside a task makes Verilator keep the
+  // bench as a class of its own instead of inlining it, and its C++ then
+  // takes ten times longer to compile.
+  task automatic region0_reader();
+    region0_read_t read;
+    forever begin
+      wait (region0_reads.size() > 0);
+      read = region0_reads.pop_front();
+      region0_check(read.response, read.position, read.tile, read.bank, read.word);
+    end
   endtask
 
   function automatic int injected_since(input longint first_edge);
@@ -2464,6 +2480,7 @@ module brookite_dpd_tb;
       coefficient_monitor();
       capture_monitor();
       read_ahead_monitor();
+      region0_reader();
     join_none
     if (fault_name == "cap_ready")
       fork
