@@ -6,9 +6,12 @@ six instances of the hard macro ``brookite_tile``. The chip places it beside
 the capture source and the predistorter, with its capture and coefficient ports
 on the west edge and its AXI4-Lite slave, clocks and reset on the north edge.
 Ports and registers are specified in Interface. Every figure below names the
-run that measured it. Release 1.0 (commit f245838) is the design of the
-clean rebuild. Its whole sign-off runs at both levels give SIGNOFF PASS
-(top-whole-5, tile-whole-3), and so do its release runs (release-1.0).
+run that measured it. The layout figures are those of release 1.0 (commit
+f245838), whose whole sign-off runs at both levels give SIGNOFF PASS
+(top-whole-5, tile-whole-3), as do its release runs (release-1.0). The RTL
+has since changed at the top in its ``STATUS`` bits and in how ``rst_n``
+reaches the bank SRAMs (Reset), and the top with that RTL has not yet been
+laid out.
 
 Clocks
 ------
@@ -181,9 +184,10 @@ register assert at the first ``clk`` edge after ``rst_n`` falls, so every bank
 SRAM input changes only at a ``clk`` edge. Both clocks must therefore run
 while ``rst_n`` is low, as the minimum length requires. The minimum length is
 the one that the ``resets`` run of the testbench applies, alone and together
-with the core reset. That run passes on the RTL and on the synthesized and
-final netlists (top-whole-5). The first transfer on each port is accepted in
-the first cycle after the release.
+with the core reset. That run passes on the RTL. On the synthesized and
+final netlists it passed before the bank SRAM inputs were held to clock
+edges (top-whole-5). The first transfer on each port is accepted in the
+first cycle after the release.
 
 ``CMD.CORE_RESET`` answers its write once the core is out of reset. It
 abandons a running fold or solve, keeps the configuration registers and

@@ -78,3 +78,8 @@ release-1.0-top,brookite_dpd,release,0.101,0.000,0.036,,0,1612704,108393,"signof
 release-1.0-tile-a,brookite_tile,release,0.313,,0.047,,0,506092,,"signoff run --release at f245838 (-j 4, beside the top's): SIGNOFF FAIL on mutants only, 25 of 30; the proof of equivalent mutant 27 was cut at the command's 20 s CPU limit"
 release-1.0-tile-b,brookite_tile,release,0.313,,0.047,,0,506092,,"signoff run --release at f245838 (-j 8, machine otherwise idle): SIGNOFF FAIL on mutants only, 25 of 30, the same proof cut"
 release-1.0-tile-c,brookite_tile,release,0.313,,0.047,,0,506092,,"signoff run --release at f245838 (-j 2, 52 min): mutant 27 proved equivalent in 14.36 s, 26 of 30 and 19 of 20; SIGNOFF PASS, 29 checks"
+clean-3-tile-final,brookite_tile,final,0.313,,0.047,0,0,506092,29026,"rebuild from an empty build folder on a new machine (make tile-gds at c6830aa, tile RTL unchanged; route and final stages at 4956686), 8 threads: route 2,130 s beside other jobs, 0 router markers, 0 antenna nets; sign-off figures equal tile-whole-3's"
+tile-whole-4,brookite_tile,sign-off,0.313,,0.047,,0,506092,,"whole signoff run with --record at 4956686 (make signoff-tile, -j 4, beside the top's placement and testbench builds): SIGNOFF FAIL on mutants alone, 25 of 30; the proof that mutant 27 is equivalent was cut at the command's 20 s CPU limit; 27 checks pass, figures equal tile-whole-3's"
+tile-whole-5,brookite_tile,sign-off,0.313,,0.047,,0,506092,,"whole signoff run with --record at e427d98 (make signoff-tile, -j 4, beside the top's global route, load 7 to 10): SIGNOFF FAIL on mutants alone, 25 of 30, the same proof cut; 27 checks pass"
+clean-3-top-place,brookite_dpd,placement,-0.103,-0.287,,,,1407626,97721,"rebuild at 4956686 with the STATUS and reset mends (d41ca62), the tile abstract without diffusion on 55 outputs (497857a) and the ECO change of c6830aa; synthesis 547 s at 4 threads, placement 2,732 s at 13 threads"
+clean-3-top-cts,brookite_dpd,clock tree,-0.469,-3.108,0.058,,,1565903,104061,"rebuild at 0aac2d1 (stage inputs as at 4956686), 4,582 s at 13 threads; latency 3.12 to 4.77 ns slow and 1.48 to 2.87 ns fast on placement estimates; fast corner setup -0.345 ns, hold +0.041 ns"

@@ -1,0 +1,133 @@
+clean-3: both levels rebuilt for the STATUS and reset mends
+===========================================================
+
+The RTL of d41ca62 changes the top in two places. ``STATUS`` shows a fold or
+solve as busy through its done pulse, and the core reset copies and the bank
+access register clear at the first ``clk`` edge after ``rst_n`` falls, so
+that the bank SRAM inputs change only at clock edges. The top is therefore
+laid out again from synthesis. The run started on a new machine with an
+empty ``build/`` linked to a folder under ``/var/cache``: ``make tile-gds``
+at c6830aa, then ``make flow``, which wrote the tile's views and ran the top
+from synthesis. The top's stages also take up two flow changes that came
+after release 1.0: the tile abstract without diffusion area on the 55
+outputs whose net climbs above the pin's layer (497857a, design review R28)
+and the ECO stage's legalization and slow-driver search (c6830aa). No stage
+was skipped with ``make -o``.
+
+Stage times
+-----------
+
+Each stage appends its wall time, thread count and the commit checked out
+when it ended to ``stage_times.txt``. Testbench builds, helper simulations
+and the tile's whole runs shared the machine, so the times are longer than
+those of clean-2.
+
+.. list-table:: brookite_tile
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+     - Threads
+   * - 1_synth
+     - 1,488 s
+     - 8
+   * - 2_floorplan to 3_scan
+     - 20 s together
+     - 8
+   * - 3_place, 4_cts
+     - 88 s, 148 s
+     - 8
+   * - 5_1_groute, 5_groute
+     - 196 s, 76 s
+     - 8
+   * - 5_route
+     - 2,130 s
+     - 8
+   * - 6_final
+     - 70 s
+     - 8
+
+.. list-table:: brookite_dpd
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+     - Threads
+   * - 1_synth
+     - 547 s
+     - 4
+   * - 2_floorplan, 2_scan, 2_pdn, 3_gplace, 3_scan
+     - 218 s together
+     - 13
+   * - 3_place
+     - 2,732 s
+     - 13
+   * - 4_cts
+     - 4,582 s
+     - 13
+
+Tile
+----
+
+The tile's RTL did not change. Its route ended with no router marker and no
+antenna net, and its whole runs read the figures of tile-whole-3 (setup
++0.313 ns at the slow corner, hold +0.047 ns at the fast, 506,092 um2 of
+cells). Both whole runs failed on the mutant count alone::
+
+    FAIL  mutants      1 of 2 items passed, 3054 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+    SIGNOFF FAIL brookite_tile (not signed off): 27 passed; failed: mutants
+
+In both, the proof that mutant 27 is equivalent ended without a verdict at
+the command's 20 s CPU limit (its log stops after the first frames of
+``dprove``). The same proof finished in 12 to 15 s in tile-whole-3 and in
+the third release run of release 1.0. The first run (tile-whole-4, -j 4)
+ran beside the top's placement and the testbench builds, the second
+(tile-whole-5, -j 4) beside the top's global route at a load of 7 to 10 on
+15 cores. The count stands in ``signoff/pending`` until a whole run on a
+quiet machine finishes the proof.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - clean-2
+     - clean-3
+   * - Placement, setup slow (TNS)
+     - -0.093 ns (-0.770 ns)
+     - -0.103 ns (-0.287 ns)
+   * - Placement, cells
+     - 97,319
+     - 97,721
+   * - Clock tree, setup slow (TNS)
+     - -0.179 ns (-2.033 ns)
+     - -0.469 ns (-3.108 ns)
+   * - Clock tree, hold slow and fast
+     - +0.037 ns
+     - +0.058 ns, +0.041 ns
+   * - Clock tree, latency slow
+     - 3.14 to 4.66 ns
+     - 3.12 to 4.77 ns
+   * - Clock tree, cells
+     - 103,492
+     - 104,061
+
+The figures of the clock tree come from placement estimates. The global
+route stages were running when this record was written, and the route, ECO
+and final stages, the whole runs of the top and the project's own checks on
+the new layout have not run.
+
+Testbench build
+---------------
+
+The stall run's change first started each region 0 check from inside the
+task that writes the bank reads, with a ``fork`` of automatic variables.
+Verilator then kept the testbench module as a class of its own instead of
+inlining it. Sign-off's bench check then took 40.6 minutes, almost all of
+it C++ compilation (a second run was stopped after 11 minutes of it), where
+the check had taken 197 s before the change. One checker process at module level, fed
+from a queue, restores the inlining, and sign-off's bench then passed in
+172 s with every run.
