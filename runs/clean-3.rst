@@ -65,6 +65,9 @@ those of clean-2.
    * - 4_cts
      - 4,582 s
      - 13
+   * - 5_1_groute
+     - 5,019 s
+     - 13
 
 Tile
 ----
@@ -115,10 +118,27 @@ Top
      - 103,492
      - 104,061
 
-The figures of the clock tree come from placement estimates. The global
-route stages were running when this record was written, and the route, ECO
-and final stages, the whole runs of the top and the project's own checks on
-the new layout have not run.
+The figures of the clock tree come from placement estimates. The first
+global route session placed 2,232 diodes at the tile pins, routed with no
+overflow, and its setup repair on the guides took the slow corner from
+-1.092 ns to -0.970 ns (TNS -148.8 ns), against -0.363 ns in clean-2. The
+worst endpoint is ``u_backsub/u_multiplier_1/low_high[26]``, which clean-2
+did not show at this stage. The tree stage's report shows the same path at
+-0.469 ns: an operand select gate of the back-substitution
+(``u_backsub/_13574_``, ``sg13g2_nand3_1``) drives 0.110 pF into
+``u_multiplier_1`` at 1.50 ns transition (1.225 ns of delay), and the
+capture clock arrives 0.375 ns ahead of the launch clock::
+
+    1    0.110    1.502    1.225    6.517 v u_backsub/_13574_/Y (sg13g2_nand3_1)
+                            3.640   12.335   clock network delay (propagated)
+                                    -0.469   slack (VIOLATED)
+
+The global route session's repair left that endpoint the worst. The ECO
+stage's search for slow drivers on paths within 1.0 ns of failing covers
+it. The second global route session was
+running when this record was written, and the route, ECO and final stages,
+the whole runs of the top and the project's own checks on the new layout
+have not run.
 
 Testbench build
 ---------------
