@@ -64,7 +64,7 @@ bank-reset-demo: $(BANK_RESET_SIM)
 
 # The sustained run with stalls injected at random cycles beside the bank
 # reads. The testbench's main process becomes one C++ function of some
-# 240,000 lines, which the compiler takes over half an hour to optimize, so
+# 290,000 lines, which the compiler takes over an hour to optimize at -Os, so
 # the bench is built at -O0.
 STALL_DIR := $(BUILD)/stall_bench
 STALL_SIM := $(STALL_DIR)/sim
