@@ -144,10 +144,14 @@ Testbench build
 ---------------
 
 The stall run's change first started each region 0 check from inside the
-task that writes the bank reads, with a ``fork`` of automatic variables.
-Verilator then kept the testbench module as a class of its own instead of
-inlining it. Sign-off's bench check then took 40.6 minutes, almost all of
-it C++ compilation (a second run was stopped after 11 minutes of it), where
-the check had taken 197 s before the change. One checker process at module level, fed
-from a queue, restores the inlining, and sign-off's bench then passed in
-172 s with every run.
+task that writes the bank reads, with a ``fork`` that declared automatic
+variables. Verilator turned those into dynamic scope classes and kept the
+testbench module as a class of its own instead of inlining it. The bench's
+main process is one coroutine of about 280,000 lines either way, and the
+command compiles such a function without optimization only where it finds
+it in the root class, so the moved function was compiled at -O1: 2,907 s of
+C++ on four jobs, and 2,434 s for sign-off's bench check, where the check had
+taken 197 s before the change. One checker process at module level, fed
+from a queue, restores the inlining. The C++ then compiles in 154 s and
+sign-off's bench check passes in 172 s, with the same output lines in every
+run as before.
