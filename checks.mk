@@ -1,7 +1,7 @@
 # checks: the model, the testbench through sign-off, the early constraint
 # runs and the floorplan targets; `make ci` is what CI runs
 SIGNOFF_OUT := $(BUILD)/signoff
-CHECKS := model bench-top bench-tile mutants coverage-top coverage-tile four-state-reset four-state-reset-demo bank-reset bank-reset-demo stall-bench stall-bench-demo tile-place top-synth early-tile early-top check-floorplan-tile check-floorplan-demo
+CHECKS := model bench-top bench-tile mutants coverage-top coverage-tile four-state-reset four-state-reset-demo bank-reset bank-reset-demo stall-bench stall-bench-demo phase-bound phase-bound-demo tile-place top-synth early-tile early-top check-floorplan-tile check-floorplan-demo
 
 .PHONY: ci test $(CHECKS)
 test: model bench-top
@@ -88,6 +88,25 @@ stall-bench: $(STALL_SIM)
 stall-bench-demo: $(STALL_SIM)
 	! $(call stall_run,+test=stalls +bank_spacing=10 +stall_percent=0 +period_ns=8.695 +seed=1,$(STALL_DIR)/demo.log)
 	grep 'fewer than one in eight' $(STALL_DIR)/demo.log
+
+# the rotation phase of the tile never passes 20, by k-induction in Yosys;
+# the demo asserts a bound of 19, which the phase reaches, and must fail
+PHASE_BOUND_DIR := $(BUILD)/phase_bound
+phase_bound_run = yosys -q -l $(PHASE_BOUND_DIR)/$(1).log -p 'read_slang $(2) -G MULTS_PER_TILE=$(or $(MULTS_PER_TILE),3) \
+  --top brookite_rotation_control tb/formal/clock_gate_open.v rtl/tile/brookite_rotation_control.v \
+  tb/formal/phase_bound.sv; script tb/formal/phase_bound.ys' > /dev/null
+
+.PHONY: phase-bound phase-bound-demo
+phase-bound:
+	@mkdir -p $(PHASE_BOUND_DIR)
+	$(call phase_bound_run,proof,)
+	grep -q 'Induction step proven: SUCCESS' $(PHASE_BOUND_DIR)/proof.log
+	@echo "PHASE BOUND PASS: the rotation phase never passes 20"
+
+phase-bound-demo:
+	@mkdir -p $(PHASE_BOUND_DIR)
+	! $(call phase_bound_run,demo,-D PHASE_BOUND=19)
+	grep -q 'model found for base case: FAIL' $(PHASE_BOUND_DIR)/demo.log
 
 # every check as a make job with a log of its own, the long ones first
 CI_DIR := $(BUILD)/ci
