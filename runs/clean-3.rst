@@ -90,6 +90,22 @@ ran beside the top's placement and the testbench builds, the second
 15 cores. The count stands in ``signoff/pending`` until a whole run on a
 quiet machine finishes the proof.
 
+A third whole run at ca42c8f (tile-whole-6, ``make signoff-tile
+THREADS=2``, 81 minutes beside the top's second global route session at a
+load of about 3) passed the same 27 checks and left mutants open at 25 of
+30, against the pending row. Its log shows no cut this time: ABC ended the
+proof of mutant 27 after eight timeframes in 0.23 s with no verdict::
+
+    No output failed in 7 frames.  Time =     0.23 sec
+    Reached limit on the number of timeframes (8).
+    SIGNOFF OPEN brookite_tile (not signed off): 27 passed; open: mutants
+
+So the proof fails on a quiet machine too, and the pending row is now a
+fault of the command (``tool:``). ``make phase-bound`` stands in: Yosys
+proves by induction that the rotation phase never passes 20, which makes the
+mutant's bound of 28 and the RTL's bound of 20 agree in every reachable
+state, and its demo with a bound of 19 fails.
+
 Top
 ---
 
@@ -135,10 +151,17 @@ capture clock arrives 0.375 ns ahead of the launch clock::
 
 The global route session's repair left that endpoint the worst. The ECO
 stage's search for slow drivers on paths within 1.0 ns of failing covers
-it. The second global route session was
-running when this record was written, and the route, ECO and final stages,
-the whole runs of the top and the project's own checks on the new layout
-have not run.
+it.
+
+The second global route session took 6,736 s at 13 threads. Its setup
+repair on the guides moved the worst endpoint only from -0.462 to
+-0.442 ns (12 cells sized up), and its five antenna rounds placed 533, 27,
+11, 8 and 7 diodes, leaving seven nets to the route stage. Its report, from
+the guides after repair, reads -1.044 ns (TNS -23.2 ns) at the slow corner,
+all from ``u_backsub/scale_q_tag[3]`` into ``u_backsub/u_multiplier_1``
+and from ``u_boundary/step[10]`` into the boundary multipliers, and a fast
+hold of -0.149 ns from ``u_prepare/write_data_i[11]`` to the ``A_DIN`` pins
+of ``u_bank_i_1``. The latency is 3.23 to 5.09 ns at the slow corner.
 
 Testbench build
 ---------------
