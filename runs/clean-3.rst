@@ -163,6 +163,19 @@ and from ``u_boundary/step[10]`` into the boundary multipliers, and a fast
 hold of -0.149 ns from ``u_prepare/write_data_i[11]`` to the ``A_DIN`` pins
 of ``u_bank_i_1``. The latency is 3.23 to 5.09 ns at the slow corner.
 
+The route stage took 10,941 s at 13 threads, most of it in five detailed
+routes: the first, one after the stage's repair and one for each of three
+antenna rounds. The extraction after the first route read -1.071 ns at the
+slow corner (TNS -11.0 ns, first at ``u_solve/pivot_data[46]``) and hold
+misses of -0.183 ns slow and -0.274 ns fast. The stage's sizing on that
+extraction took the worst to -0.118 ns (50 cells sized up), and it added 48
+buffers on 68 nets over their slew, capacitance or fanout limits and 239
+hold buffers, after which 3,486 nets were routed again. The antenna rounds
+placed 94, 11 and 3 diodes. The stage ended with no router marker and one
+antenna net (``net20637`` into ``wire24666/A``, a ``buf_8`` of the repair,
+cumulative ratio 285.7 against 200), which is left to the diode passes
+that follow each round of the ECO stage.
+
 Testbench build
 ---------------
 
