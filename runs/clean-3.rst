@@ -176,6 +176,49 @@ antenna net (``net20637`` into ``wire24666/A``, a ``buf_8`` of the repair,
 cumulative ratio 285.7 against 200), which is left to the diode passes
 that follow each round of the ECO stage.
 
+The ECO stage started at 06:20 UTC. Its round 0 extraction of the routed
+database read -1.070 ns of setup, -0.077 ns of hold, 69 electrical
+violations and 29 hold misses in shift mode (worst -0.054 ns), and its
+first round buffered or sized 485 slow drivers. It had not ended when this
+record was written.
+
+Clock skew window, before the ECO
+---------------------------------
+
+``make clock-skew-window STAGE=eco0`` ran on a copy of that round 0
+extraction (database and both corners' SPEF copied aside before round 1
+wrote over them). Its first version took the worst path of each direction
+and check whatever its ends, and read +6.675 ns as the worst setup from
+``clk`` to ``cfg_clk`` at the slow corner: the ``set_max_delay`` from the
+``rst_n`` port to the ``cfg_clk`` reset synchronizer, which a delay of the
+``cfg_clk`` pin does not move (its demo, with ``cfg_clk`` a period late,
+still read +6.675 ns there). The script now keeps only paths from a
+register or macro pin to another. Port paths reach the chip's timing
+through the hand-off views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Slow setup, hold
+     - Fast setup, hold
+     - Worst paths (setup; hold)
+   * - ``clk`` to ``cfg_clk``
+     - +3.548, +0.288 ns
+     - +6.298, +0.311 ns
+     - ``u_control/write_done`` to ``u_registers/bank_read_value[27]``;
+       ``u_control/bank_read_data[5]`` to ``u_registers/bank_read_value[5]``
+   * - ``cfg_clk`` to ``clk``
+     - +0.107, +0.931 ns
+     - +5.403, +0.080 ns
+     - ``u_registers/block_shift[1]`` to ``u_prepare/write_data_q[4]``;
+       ``u_registers/blocks[9]`` to ``u_basis/fetch_left[18]``
+
+On this database ``cfg_clk`` could trail ``clk`` by 0.107 ns (setup from
+``cfg_clk`` to ``clk``, slow) and lead it by 0.080 ns (hold from
+``cfg_clk`` to ``clk``, fast). These are figures before the ECO, not the
+window that Integration is to state, which comes from the final database.
+
 Testbench build
 ---------------
 

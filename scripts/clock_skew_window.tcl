@@ -21,21 +21,39 @@ if {[info exists ::env(CFG_CLK_TRAIL)]} {
   set_clock_latency -source $trail [get_clocks cfg_clk]
 }
 
-# slack by direction and check
+# Slack by direction and check, of paths that start and end at a register
+# or macro pin. A path from or to a port is timed against the clock at the
+# chip, which the hand-off views keep as port arcs, and rst_n's path to the
+# cfg_clk synchronizer is a set_max_delay that no clock skew moves.
+proc is_port_pin {pin} {
+  return [expr {[llength [get_ports -quiet [get_full_name $pin]]] > 0}]
+}
 set slack [dict create]
 foreach {from to} {clk cfg_clk cfg_clk clk} {
   foreach check {max min} {
-    set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $check -group_path_count 1]
-    if {[llength $paths] == 0} {
-      puts "Error: no $check path from $from to $to"
+    set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $check \
+      -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack]
+    set worst {}
+    set skipped 0
+    foreach path $paths {
+      if {[is_port_pin [get_property $path startpoint]] || [is_port_pin [get_property $path endpoint]]} {
+        incr skipped
+        continue
+      }
+      set worst $path
+      break
+    }
+    if {$worst eq {}} {
+      puts "Error: no $check path between registers from $from to $to ($skipped from or to ports)"
       exit 1
     }
-    set value [get_property [lindex $paths 0] slack]
+    set value [get_property $worst slack]
     if {![string is double -strict $value]} {
       puts "Error: no slack on the $check path from $from to $to"
       exit 1
     }
     dict set slack $from,$check $value
+    dict set endpoints $from,$check "[get_full_name [get_property $worst startpoint]] to [get_full_name [get_property $worst endpoint]]"
   }
 }
 
@@ -46,8 +64,11 @@ set lead_limit [expr {min([dict get $slack clk,max], [dict get $slack cfg_clk,mi
 
 set report [open $report_dir/clock_skew_window_$corner.txt w]
 puts $report "stage $stage corner $corner cfg_clk trail [format %.3f $trail] ns"
-puts $report [format "clk to cfg_clk: setup %.3f ns, hold %.3f ns" [dict get $slack clk,max] [dict get $slack clk,min]]
-puts $report [format "cfg_clk to clk: setup %.3f ns, hold %.3f ns" [dict get $slack cfg_clk,max] [dict get $slack cfg_clk,min]]
+foreach {from to} {clk cfg_clk cfg_clk clk} {
+  puts $report [format "$from to $to: setup %.3f ns, hold %.3f ns" [dict get $slack $from,max] [dict get $slack $from,min]]
+  puts $report "  setup: [dict get $endpoints $from,max]"
+  puts $report "  hold: [dict get $endpoints $from,min]"
+}
 puts $report [format "cfg_clk may trail clk by %.3f ns and lead it by %.3f ns more" $trail_limit $lead_limit]
 set result [expr {$trail_limit >= 0.0 && $lead_limit >= 0.0 ? "PASS" : "FAIL"}]
 puts $report "window: $result"
