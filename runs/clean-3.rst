@@ -179,8 +179,9 @@ that follow each round of the ECO stage.
 The ECO stage started at 06:20 UTC. Its round 0 extraction of the routed
 database read -1.070 ns of setup, -0.077 ns of hold, 69 electrical
 violations and 29 hold misses in shift mode (worst -0.054 ns), and its
-first round buffered or sized 485 slow drivers. It had not ended when this
-record was written.
+first round buffered or sized 485 slow drivers. The stage was stopped in
+round 1, while 1,283 nets were routed again, to end the session between
+runs; ``make flow`` runs it again from ``5_route.odb``.
 
 Clock skew window, before the ECO
 ---------------------------------
