@@ -164,9 +164,12 @@ with no response, while the core domain is in reset.
      - rise together at the first ``cfg_clk`` edge that sees ``awvalid`` and
        ``wvalid`` both high with no write in progress, so the handshake is at
        the next edge
-   * - ``bvalid`` of a ``BANK_ADDR`` write or of a write that does not need
-       the core
+   * - ``bvalid`` of a write to ``BANK_ADDR``, ``SHIFT``, ``BLOCKS``, a
+       ``TERM`` register, a read-only register or an address that names no
+       register
      - rises at the first ``cfg_clk`` edge after the handshake
+   * - ``bvalid`` of a ``STATUS`` write
+     - rises at the second ``cfg_clk`` edge after the handshake
    * - ``rvalid`` of a register read
      - rises at the first ``cfg_clk`` edge after the AR handshake, with the
        register's value at that edge
@@ -280,7 +283,8 @@ Commands
 ``CMD`` bits act once per write, in the order ``CORE_RESET``, ``ARM``,
 ``FOLD``, ``SOLVE``. The core sees each write as one event, however long the
 ``cfg_clk`` cycle is held. A command acts at the fourth ``clk`` edge after the
-``clk`` edge of its AW/W handshake. At that edge an ``ARM`` on an empty buffer
+``clk`` edge of its AW/W handshake, counted as Bank access gives when it
+follows a ``BANK_ADDR`` write. At that edge an ``ARM`` on an empty buffer
 raises ``cap_ready``, ``FOLD`` or ``SOLVE`` sets busy, and ``CORE_RESET``
 begins the core reset. The core reset lasts 8 cycles from that edge, and the
 other bits of the same write act at the second ``clk`` edge after it ends and
@@ -317,8 +321,11 @@ it returns the word of the last ``BANK_ADDR`` write whose response has been
 given. As usual in AXI4-Lite, the read and write channels are not ordered
 against each other: a ``BANK_RDATA`` read accepted before the response of a
 ``BANK_ADDR`` write can return the previous word, so software waits for the
-response first. A further
-``BANK_ADDR`` or ``BANK_WDATA`` write waits until that word has arrived.
+response first. The word arrives at the eighth ``clk`` edge after the
+handshake of the ``BANK_ADDR`` write. A ``CMD``, ``STATUS``, ``BANK_ADDR`` or
+``BANK_WDATA`` write, or a ``BANK_RDATA`` read, that is accepted after that
+handshake and before that edge counts its timing (Commands, Register file
+timing) from that edge.
 Writing ``BANK_WDATA`` writes the word, and its write response comes after
 the write has completed. An access freezes
 the array for one cycle and uses port A of the bank in that cycle, so a read
