@@ -87,3 +87,4 @@ clean-3-top-groute,brookite_dpd,global route,-0.970,-148.8,,0,,,,"rebuild, first
 tile-whole-6,brookite_tile,sign-off,0.313,,0.047,,0,506092,,"whole signoff run with --record at ca42c8f (make signoff-tile, -j 2, beside the top's second global route session at a load of about 3, 81 min): SIGNOFF OPEN, mutants alone open at 25 of 30 (signoff/pending); ABC ended the proof that mutant 27 is equivalent after 8 timeframes in 0.23 s without a verdict; 27 checks pass, figures equal tile-whole-3's"
 clean-3-top-groute-2,brookite_dpd,global route,-1.044,-23.169,-0.149,0,,1605795,108073,"rebuild, second global route session (6,736 s at 13 threads, stage inputs as at 4956686): antenna diodes 533/27/11/8/7 over five rounds, 7 antenna nets left to the route stage; estimated from the guides after repair; worst setup u_backsub/scale_q_tag[3] to u_backsub/u_multiplier_1 (clean-2 -0.588 ns here), fast hold -0.149 ns at u_prepare/write_data_i[11] to u_bank_i_1 A_DIN; latency 3.23 to 5.09 ns slow"
 clean-3-top-route,brookite_dpd,detailed route,-1.071,-10.961,-0.274,,0,1605795,108073,"rebuild, route stage (10,941 s at 13 threads, stage inputs as at 4956686): extraction after the first detailed route, before the stage's repair (hold -0.183 ns slow); its sizing took the worst from -1.071 to -0.118 ns (u_solve/pivot_data[46], then u_boundary/u_multiplier_1), 48 buffers for 68 electrical nets, 239 hold buffers, 3,486 nets routed again; three antenna rounds (94, 11, 3 diodes); 0 router markers; 1 antenna net (wire24666/A, buf_8) left to the ECO stage; latency 3.23 to 5.26 ns slow"
+tile-whole-7,brookite_tile,sign-off,0.313,,0.047,,0,506092,,"whole signoff run with --record at 483cb77 (make signoff-tile, -j 2, beside the top's ECO stage on 13 threads, 88 min): SIGNOFF OPEN, mutants alone open at 25 of 30 (signoff/pending); ABC again ended the proof that mutant 27 is equivalent after 8 timeframes in 0.28 s without a verdict; 27 checks pass, figures equal tile-whole-3's"
