@@ -40,6 +40,26 @@ two pins at the block boundary is taken from the slack of the paths between
 the domains, so the chip's own timing must include it. Both clocks carry
 0.26 ns setup and 0.05 ns hold uncertainty.
 
+On the final database of clean-3 (``make clock-skew-window``), ``cfg_clk``
+may trail ``clk`` by at most 310 ps and lead it by at most 51 ps at the
+pins. The trail is bounded by the hold slack from ``clk`` to ``cfg_clk`` at
+the slow corner, and the lead by the hold slack from ``cfg_clk`` to ``clk``
+at the fast corner. That database does not yet pass sign-off (README, Open
+items), so the window can change with the layout that does.
+
+.. list-table:: Paths between the clock domains, final database of clean-3
+   :header-rows: 1
+
+   * - Direction
+     - Slow setup, hold
+     - Fast setup, hold
+   * - ``clk`` to ``cfg_clk``
+     - +3.495, +0.310 ns
+     - +6.275, +0.323 ns
+   * - ``cfg_clk`` to ``clk``
+     - +0.614, +0.905 ns
+     - +5.557, +0.051 ns
+
 The insertion delay from the ``clk`` pin to every flop and SRAM clock pin
 inside the block is at most 5.1 ns, the tiles' flops included. The capture
 source and the predistorter must balance their own registers to this same

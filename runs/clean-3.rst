@@ -183,6 +183,83 @@ first round buffered or sized 485 slow drivers. The stage was stopped in
 round 1, while 1,283 nets were routed again, to end the session between
 runs; ``make flow`` runs it again from ``5_route.odb``.
 
+ECO and final stage
+-------------------
+
+``make flow`` then ran the ECO stage again from ``5_route.odb`` at 13
+threads. It took 19,239 s, most of it in the four detailed routes of round
+1 (the edits, then diode passes) and in rounds 2 and 3. The final stage took
+545 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO round
+     - Setup slow
+     - Hold
+     - Electrical
+     - Nets routed again
+   * - 0 (the routed database)
+     - -1.070 ns
+     - -0.077 ns
+     - 69
+     - none
+   * - 1
+     - -0.122 ns
+     - -0.311 ns
+     - 1
+     - 1,283
+   * - 3 (end of the stage)
+     - -0.005 ns
+     - -0.296 ns
+     - 0
+     - 278 in round 2, 57 in round 3
+
+The stage ended with no router marker and no antenna net, and with its
+three rounds spent. The hold miss that round 1 brought stayed through rounds
+2 and 3: ``u_prepare/read_address[2]`` into ``B_ADDR[2]`` of ``u_bank_i_1``
+at -0.218 ns slow and -0.296 ns fast, 44 endpoints at the fast corner. The
+latest clock pin of the final database is at 5.33 ns at the slow corner,
+over the 5.1 ns cap (``make insertion-delay``), so the cause is likely a late
+clock at that SRAM after the ECO's edits. This has not been traced yet.
+
+Sign-off and own checks on the final database
+---------------------------------------------
+
+``make signoff-top THREADS=11`` (top-whole-6) ran at adf861e beside the own
+checks. The session ended while its DRC check ran. By then it had failed
+three checks::
+
+    FAIL  electrical   17 of 19 items passed, 832 s
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_bank_i_5/u_sram/A_DOUT[20] 64.85 fF (at most 64)
+    FAIL  slack        32 of 39 items passed, 839 s
+            fail setup/func/slow_1p08V_125C: -0.005187 ns (at least 0), u_boundary/step[10]$_DFFE_PN0N_/Q to u_boundary/u_multiplier_2/high_low[16]$_DFFE_PP_/D; 1 of 20857 endpoints miss
+            fail hold/func/fast_1p32V_m40C: -0.29571 ns (at least 0), u_prepare/read_address[2]$_DFFE_PP_/Q to u_bank_i_1/u_sram/B_ADDR[2]; 44 of 20851 endpoints miss
+    FAIL  clocks       11 of 13 items passed, 1392 s
+            fail slew/func/typ_1p20V_25C: 150.46 ps (at most 150), u_bank_interface_q_5/read_issued$_DFFE_PN0N_/CLK; 1 of 9545 pins over
+
+and passed lock, design, size, structure, crossings, equiv, bench,
+antenna, coverage, placement, parasitics, corners, grid, exceptions,
+gatesim, constrained, sdc, power, macros, mutants, ir, rtl, routing and lvs.
+DRC, levels and goals did not finish. The levels check cannot pass while the
+tile's whole run is open on its mutant row (tile-whole-7, signoff/pending).
+
+The own checks on the same database: ``check-floorplan``, ``scan-flush``,
+``port-neighbours`` (output hold +0.166 ns) and ``flat-timing`` (pivot
+return +0.981 ns setup) pass, and ``insertion-delay`` fails at 5.33 ns.
+The stricter antenna deck ran on the new GDS. Its report holds 12 items,
+two in each of the Ant.b categories of Metal2 to TopMetal2, which have not
+been looked at. ``make ir-drop-sum`` did not run, because it reads the top's whole run.
+
+Clock skew window on the final database::
+
+    cfg_clk may trail clk by 0.310 ns and lead it by 0.905 ns more   (slow)
+    cfg_clk may trail clk by 0.323 ns and lead it by 0.051 ns more   (fast)
+
+So ``cfg_clk`` may trail by 310 ps and lead by 51 ps (Integration, Clocks).
+The demo, with ``cfg_clk`` a period late, fails with -8.081 ns of setup
+from ``cfg_clk`` to ``clk``.
+
 Clock skew window, before the ECO
 ---------------------------------
 

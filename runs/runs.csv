@@ -88,3 +88,6 @@ tile-whole-6,brookite_tile,sign-off,0.313,,0.047,,0,506092,,"whole signoff run w
 clean-3-top-groute-2,brookite_dpd,global route,-1.044,-23.169,-0.149,0,,1605795,108073,"rebuild, second global route session (6,736 s at 13 threads, stage inputs as at 4956686): antenna diodes 533/27/11/8/7 over five rounds, 7 antenna nets left to the route stage; estimated from the guides after repair; worst setup u_backsub/scale_q_tag[3] to u_backsub/u_multiplier_1 (clean-2 -0.588 ns here), fast hold -0.149 ns at u_prepare/write_data_i[11] to u_bank_i_1 A_DIN; latency 3.23 to 5.09 ns slow"
 clean-3-top-route,brookite_dpd,detailed route,-1.071,-10.961,-0.274,,0,1605795,108073,"rebuild, route stage (10,941 s at 13 threads, stage inputs as at 4956686): extraction after the first detailed route, before the stage's repair (hold -0.183 ns slow); its sizing took the worst from -1.071 to -0.118 ns (u_solve/pivot_data[46], then u_boundary/u_multiplier_1), 48 buffers for 68 electrical nets, 239 hold buffers, 3,486 nets routed again; three antenna rounds (94, 11, 3 diodes); 0 router markers; 1 antenna net (wire24666/A, buf_8) left to the ECO stage; latency 3.23 to 5.26 ns slow"
 tile-whole-7,brookite_tile,sign-off,0.313,,0.047,,0,506092,,"whole signoff run with --record at 483cb77 (make signoff-tile, -j 2, beside the top's ECO stage on 13 threads, 88 min): SIGNOFF OPEN, mutants alone open at 25 of 30 (signoff/pending); ABC again ended the proof that mutant 27 is equivalent after 8 timeframes in 0.28 s without a verdict; 27 checks pass, figures equal tile-whole-3's"
+clean-3-top-eco,brookite_dpd,eco,-0.005,,-0.296,,0,1626552,109231,"rebuild, ECO stage (19,239 s at 13 threads, stage inputs as at 4956686 and c6830aa): round 0 setup -1.070 ns, hold -0.077 ns, 69 electrical, 29 shift hold misses; round 1 (485 slow drivers, 1,283 nets routed again) -0.122 ns, hold -0.311 ns, 1 electrical; rounds 2 and 3 (278 and 57 nets) ended at setup -0.005 ns, hold -0.296 ns (u_prepare/read_address[2] to u_bank_i_1 B_ADDR), 0 electrical, 0 shift misses, 0 antenna nets, 0 router markers"
+clean-3-top-final,brookite_dpd,final,-0.005,-0.005,-0.296,,0,1626552,109231,"rebuild, final stage 545 s at 13 threads; hold -0.218 ns slow, -0.296 ns fast; latency 3.22 to 5.33 ns slow, 1.53 to 3.02 ns fast; own checks: clock-skew-window trail 0.310 / lead 0.051 ns (demo fails), check-floorplan, scan-flush, port-neighbours, flat-timing pass, insertion-delay fails at 5.33 ns; picture runs/brookite_dpd_final.png"
+top-whole-6,brookite_dpd,sign-off,-0.005,,-0.296,,,1626552,,"whole signoff run with --record at adf861e on clean-3's final database (make signoff-top THREADS=11), stopped by the session's end while drc ran: 21 checks passed by then; FAIL slack (setup -0.005 ns, hold -0.296 ns fast at u_bank_i_1 B_ADDR), electrical (u_bank_i_5 A_DOUT[20] 64.85 fF), clocks (slew 150.46 ps typical); mutants, lvs, antenna, ir, routing pass"
