@@ -143,7 +143,8 @@ $(eval $(call stage,top,$(TOP),5_1_groute,flow/common/global_route.tcl,$(BUILD)/
 $(eval $(call stage,top,$(TOP),5_groute,flow/common/global_route_repair.tcl,$(BUILD)/$(TOP)/5_1_groute.odb flow/top/neighbours.tcl $(GROUTE_REPAIR_TCL)))
 $(eval $(call stage,top,$(TOP),5_route,flow/common/detail_route.tcl,$(BUILD)/$(TOP)/5_groute.odb flow/top/neighbours.tcl $(ROUTE_TCL)))
 $(eval $(call stage,top,$(TOP),5_eco,flow/common/eco.tcl,$(BUILD)/$(TOP)/5_route.odb flow/top/eco.tcl flow/top/neighbours.tcl flow/common/extract.tcl flow/common/mode_hold.tcl constraints/brookite_dpd.shift.sdc $(ROUTE_TCL)))
-$(eval $(call stage,top,$(TOP),6_final,flow/common/final.tcl,$(BUILD)/$(TOP)/5_eco.odb $(FINAL_TCL)))
+$(eval $(call stage,top,$(TOP),5_mend,flow/common/eco.tcl,$(BUILD)/$(TOP)/5_eco.odb flow/top/mend.tcl flow/top/eco.tcl flow/top/neighbours.tcl flow/common/extract.tcl flow/common/mode_hold.tcl constraints/brookite_dpd.shift.sdc $(ROUTE_TCL)))
+$(eval $(call stage,top,$(TOP),6_final,flow/common/final.tcl,$(BUILD)/$(TOP)/5_mend.odb $(FINAL_TCL)))
 $(eval $(call stream,$(TOP),$(SRAM_LEFS) $(BUILD)/$(TILE)/views/$(TILE).lef,$(SRAM_GDS) $(BUILD)/$(TILE)/6_final.gds))
 
 # tile views for the top, each in a session of its own. The top's stages
@@ -190,7 +191,7 @@ tile-gds: $(BUILD)/$(TILE)/6_final.gds
 tile-final-picture: runs/$(TILE)_final.png
 
 .PHONY: top-synth top-floorplan top-scan top-pdn top-gplace top-stitch top-place top-picture
-.PHONY: top-cts top-groute top-route top-eco top-final top-gds top-final-picture
+.PHONY: top-cts top-groute top-route top-eco top-mend top-final top-gds top-final-picture
 top-synth: $(BUILD)/$(TOP)/1_synth.v
 top-floorplan: $(BUILD)/$(TOP)/2_floorplan.odb
 top-scan: $(BUILD)/$(TOP)/2_scan.odb
@@ -203,6 +204,7 @@ top-cts: $(BUILD)/$(TOP)/4_cts.odb
 top-groute: $(BUILD)/$(TOP)/5_groute.odb
 top-route: $(BUILD)/$(TOP)/5_route.odb
 top-eco: $(BUILD)/$(TOP)/5_eco.odb
+top-mend: $(BUILD)/$(TOP)/5_mend.odb
 top-final: $(BUILD)/$(TOP)/6_final.odb
 top-gds: $(BUILD)/$(TOP)/6_final.gds
 top-final-picture: runs/$(TOP)_final.png
