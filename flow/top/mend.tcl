@@ -226,10 +226,13 @@ proc setup_sizes {} {
 # tree builder placed that buffer 420 um south of its driver and of three of
 # its four loads, below the bank rows, so that its wire to
 # clkbuf_6_47_0_clk_regs, north of u_tile_0, ran 1,720 um and arrived with
-# 0.82 ns of transition. It moves to the median of its pins, 2,250 um of
-# wire less. clkbuf_8_188__f_clk_regs would gain more from such a move, but
-# its 1,240 um input wire would then load clkbuf_6_47_0_clk_regs, ahead of
-# the SRAMs, so it stays.
+# 0.82 ns of transition. A buffer named in clock_moves moves to the median
+# of its pins. With clkbuf_4_11_0_clk_regs named (2,250 um of wire less),
+# the stage's round 1 read u_bank_i_2 at 5.20 ns, still over the limit, and
+# a hold miss of -0.213 ns that needed a second round (run clean-3-mend-move,
+# stopped in that round). The list is empty, and the miss stays open.
+# clkbuf_8_188__f_clk_regs would gain more from a move, but its 1,240 um
+# input wire would then load clkbuf_6_47_0_clk_regs, ahead of the SRAMs.
 set clock_moves {}
 set macro_halo 10.0
 proc clock_buffer_moves {} {
@@ -281,8 +284,8 @@ proc clock_buffer_moves {} {
 
 # The ECO stage's slow-driver search is left out: its buffers shorten paths,
 # as on u_bank_select/_074_, and this stage has no round after its last to
-# repair the hold that they take. Round 1 moves the clock buffer and mends
-# the electrical and setup misses.
+# repair the hold that they take. Round 1 moves any clock buffer listed and
+# mends the electrical and setup misses.
 # Hold is read on a tree whose wires are extracted, so its delay cells come
 # in the round after a move.
 proc eco_edits {} {
