@@ -235,7 +235,11 @@ from three random start states and from all ones. Every one of them passed.
        repair before routing.
      - the clean rebuild's ECO record, ``make port-neighbours``, sign-off
      - clean-2: one ECO stage, closed in two rounds at 8b3cfaa with its
-       edits listed by class; port neighbours pass on final-b
+       edits listed by class; port neighbours pass on final-b. clean-3: the
+       ECO stage's round 1 shortened a path into ``u_bank_i_1`` and its
+       hold repair, for ports only, left the miss; the mend stage after it
+       repairs the hold of every SRAM and register input and closed in one
+       round (clean-3-mend)
    * - **R23.** Closure: the testbench bounded the earliest capture opening
        during a fold by taking the basis generator to read at most 16
        samples ahead, a figure that no document stated. The generator holds

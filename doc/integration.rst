@@ -40,34 +40,38 @@ two pins at the block boundary is taken from the slack of the paths between
 the domains, so the chip's own timing must include it. Both clocks carry
 0.26 ns setup and 0.05 ns hold uncertainty.
 
-On the final database of clean-3 (``make clock-skew-window``), ``cfg_clk``
-may trail ``clk`` by at most 310 ps and lead it by at most 51 ps at the
-pins. The trail is bounded by the hold slack from ``clk`` to ``cfg_clk`` at
-the slow corner, and the lead by the hold slack from ``cfg_clk`` to ``clk``
-at the fast corner. That database does not yet pass sign-off (README, Open
-items), so the window can change with the layout that does.
+On the final database of clean-3 after its mend stage (``make
+clock-skew-window``, run clean-3-mend), ``cfg_clk`` may trail ``clk`` by
+at most 307 ps and lead it by at most 54 ps at the pins. The trail is
+bounded by the hold slack from ``clk`` to ``cfg_clk`` at the slow corner,
+and the lead by the hold slack from ``cfg_clk`` to ``clk`` at the fast
+corner.
 
-.. list-table:: Paths between the clock domains, final database of clean-3
+.. list-table:: Paths between the clock domains, final database of clean-3-mend
    :header-rows: 1
 
    * - Direction
      - Slow setup, hold
      - Fast setup, hold
    * - ``clk`` to ``cfg_clk``
-     - +3.495, +0.310 ns
-     - +6.275, +0.323 ns
+     - +3.499, +0.307 ns
+     - +6.278, +0.321 ns
    * - ``cfg_clk`` to ``clk``
-     - +0.614, +0.905 ns
-     - +5.557, +0.051 ns
+     - +0.608, +0.909 ns
+     - +5.555, +0.054 ns
 
 The insertion delay from the ``clk`` pin to every flop and SRAM clock pin
-inside the block is at most 5.1 ns, the tiles' flops included. The capture
-source and the predistorter must balance their own registers to this same
-5.1 ns. The AXI4-Lite master is not balanced to it. Inside the block
-``cfg_clk`` is balanced to the mean ``clk`` arrival. The block's own latency
-is given below.
+inside the block is specified at 5.1 ns at most, the tiles' flops included,
+and the capture source and the predistorter balance their own registers to
+5.1 ns. The final database of clean-3-mend misses that limit: its latest
+pins, on ``u_bank_i_2`` and 30 registers near it, arrive at up to 5.32 ns at
+the slow corner (README, Open items). The ``cap_`` and ``coef_`` ports meet
+their budgets against neighbours clocked at 5.1 ns all the same (``make
+port-neighbours``). The AXI4-Lite master is not balanced to the block.
+Inside the block ``cfg_clk`` is balanced to the mean ``clk`` arrival. The
+block's own latency is given below.
 
-.. list-table:: Clock latency of the block
+.. list-table:: Clock latency of the block, final database of clean-3-mend
    :header-rows: 1
 
    * - Corner
@@ -75,20 +79,22 @@ is given below.
      - ``clk`` register mean
      - ``cfg_clk`` register mean
    * - slow (1.08 V, 125 °C)
-     - 3.15 to 5.00 ns
-     - 3.92 ns
-     - 3.86 ns
+     - 3.22 to 5.32 ns
+     - 3.91 ns
+     - not measured
    * - typical (1.20 V, 25 °C)
      - not measured
-     - 2.61 ns
-     - 2.41 ns
+     - not measured
+     - not measured
    * - fast (1.32 V, -40 °C)
-     - 1.49 to 2.50 ns
-     - 1.87 ns
-     - 1.61 ns
+     - 1.53 to 2.67 ns
+     - 1.86 ns
+     - not measured
 
-The ranges are those of ``make insertion-delay`` on final-b, the means
-those of the clock check of top-whole-5 on the same database.
+The ranges are those of ``make insertion-delay`` and the ``clk`` means
+those of ``make port-neighbours``, both on that database. The ``cfg_clk``
+means were not measured on it; on final-b they were 3.86 ns slow, 2.41 ns
+typical and 1.61 ns fast.
 
 Port timing
 -----------

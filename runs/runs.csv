@@ -91,3 +91,7 @@ tile-whole-7,brookite_tile,sign-off,0.313,,0.047,,0,506092,,"whole signoff run w
 clean-3-top-eco,brookite_dpd,eco,-0.005,,-0.296,,0,1626552,109231,"rebuild, ECO stage (19,239 s at 13 threads, stage inputs as at 4956686 and c6830aa): round 0 setup -1.070 ns, hold -0.077 ns, 69 electrical, 29 shift hold misses; round 1 (485 slow drivers, 1,283 nets routed again) -0.122 ns, hold -0.311 ns, 1 electrical; rounds 2 and 3 (278 and 57 nets) ended at setup -0.005 ns, hold -0.296 ns (u_prepare/read_address[2] to u_bank_i_1 B_ADDR), 0 electrical, 0 shift misses, 0 antenna nets, 0 router markers"
 clean-3-top-final,brookite_dpd,final,-0.005,-0.005,-0.296,,0,1626552,109231,"rebuild, final stage 545 s at 13 threads; hold -0.218 ns slow, -0.296 ns fast; latency 3.22 to 5.33 ns slow, 1.53 to 3.02 ns fast; own checks: clock-skew-window trail 0.310 / lead 0.051 ns (demo fails), check-floorplan, scan-flush, port-neighbours, flat-timing pass, insertion-delay fails at 5.33 ns; picture runs/brookite_dpd_final.png"
 top-whole-6,brookite_dpd,sign-off,-0.005,,-0.296,,,1626552,,"whole signoff run with --record at adf861e on clean-3's final database (make signoff-top THREADS=11), stopped by the session's end while drc ran: 21 checks passed by then; FAIL slack (setup -0.005 ns, hold -0.296 ns fast at u_bank_i_1 B_ADDR), electrical (u_bank_i_5 A_DOUT[20] 64.85 fF), clocks (slew 150.46 ps typical); mutants, lvs, antenna, ir, routing pass"
+clean-3-top-mend,brookite_dpd,eco,0.019,,0.020,,0,1629286,109396,"mend stage 5_mend on 5_eco.odb (5,406 s at 13 threads, run at 99cd6f0 with the script of 0c41b9a): round 0 setup -0.005 ns, hold -0.296 ns; round 1: 154 delay cells on 153 SRAM and register inputs, 7 buffers beside SRAM outputs over 90% of 64 fF, 3 clock pin buffers over 160 ps slow, fanout18760 buf_16 to buf_8 (-0.005 to +0.019 ns), 328 nets routed again, 1 diode; ended at setup +0.019 ns slow, hold +0.020 ns, 0 electrical, 0 shift misses, 0 router markers, 0 antenna nets"
+clean-3-mend-move,brookite_dpd,eco,0.050,,-0.213,,,,,"the same stage in a separate checkout with clkbuf_4_11_0_clk_regs moved to the median of its pins (2,250 um less pin distance), hold cells left to round 2: round 1 setup +0.050 ns, hold -0.213 ns; make insertion-delay on a copy of its round 1 extraction read 5.204 ns (u_bank_i_2), 0.12 ns gained; stopped in round 2, not adopted"
+clean-3-mend-final,brookite_dpd,final,0.019,0.000,0.020,,0,1629286,109396,"final stage on 5_mend.odb, 307 s at 13 threads at 0c41b9a; hold +0.140 ns slow, +0.020 ns fast; own checks: check-floorplan, scan-flush (8 chains, 9,184 bits), port-neighbours (input setup +0.347 ns, output hold +0.164 ns fast), flat-timing (worst +0.019 ns setup, +0.020 ns hold) pass; insertion-delay fails at 5.32 ns slow (3.22 to 5.32 ns; 1.53 to 2.67 ns fast by hand); clock-skew-window trail 0.307 / lead 0.054 ns (demo fails -8.087 ns); picture runs/brookite_dpd_final.png"
+top-whole-7,brookite_dpd,sign-off,0.019,,0.020,,,1629286,,"whole signoff run with --record at b176f2f on the final database of clean-3-mend (make signoff-top THREADS=11), still in its DRC check at the session's end: 24 checks passed (slack, electrical, clocks, antenna, lvs, routing, ir, mutants, gatesim among them); setup +0.019 ns slow, hold +0.020 ns fast, shift hold +0.013 ns; a first run at 0c41b9a was stopped after failing slack and electrical on their stale pending rows alone"
