@@ -109,9 +109,9 @@ time. Each one is 0.107 ns: without ``delaybuf_211_clk``,
 ``delaybuf_210_clk`` and ``delaybuf_209_clk`` the latest pin reads 5.004 ns,
 and the worst hold -0.126 ns, on scan inputs of ``u_basis`` registers that
 hang on the tree of ``u_basis/line_clk``, with the ``cfg_clk`` registers
-0.02 ns from a hold miss. That would need a mend round with hold cells, the
-neighbours' port check and the skew window again, and a new sign-off; it
-was not run.
+0.02 ns from a hold miss. That needs a mend round with hold cells, the neighbours'
+port check and the skew window again, and a new sign-off; the run started
+for it is described at the end of this record.
 
 Own checks on the final database
 --------------------------------
