@@ -13,11 +13,9 @@
 #   typical corner, against 150 ps, a pin that the flow read at 190 ps at the
 #   slow corner, under the ECO stage's 200 ps;
 # - one setup endpoint at -0.005 ns, u_boundary/step[10] into
-#   u_boundary/u_multiplier_2/high_low[16], behind single-drive gates;
-# - clock pins up to 5.33 ns at the slow corner, against the 5.1 ns
-#   insertion limit, below one tree branch.
+#   u_boundary/u_multiplier_2/high_low[16], behind single-drive gates.
 source flow/top/eco.tcl
-set eco_rounds 3
+set eco_rounds 2
 
 proc stamp {what} {
   puts "[clock format [clock seconds] -format %H:%M:%S] $what"
@@ -228,42 +226,18 @@ proc setup_sizes {} {
 # tree builder placed that buffer 420 um south of its driver and of three of
 # its four loads, below the bank rows, so that its wire to
 # clkbuf_6_47_0_clk_regs, north of u_tile_0, ran 1,720 um and arrived with
-# 0.82 ns of transition: 0.425 ns in the wire, then 0.395 ns in the buffer.
-# Two edits answer it in round 1.
-#
-# A buffer named in clock_moves moves to the median of its pins. Alone, on
-# clkbuf_4_11_0_clk_regs (2,250 um of wire less), it took u_bank_i_2 from
-# 5.32 to 5.20 ns (run clean-3-mend-move).
-#
-# A tree wire on a late branch that is longer than clock_branch_length gets
-# a repeater halfway along it, off the macros, so that the buffer at its end
-# sees a sharp edge. A branch is late when a clock pin below it arrives
-# after clock_late_limit at the slow corner, on the last extraction. The
-# length is twice the distance that the tree builder is given between its
-# buffers: on a shorter wire the repeater's own delay is more than it gains.
-set clock_moves {clkbuf_4_11_0_clk_regs}
-# The channels between the tiles are 30 um wide and stay free of cells.
-set macro_halo 20.0
-set clock_late_limit 4.9
-set clock_branch_length [expr {2 * $tree_buffer_distance}]
-set clock_repeater sg13g2_buf_16
-
-# a point within macro_halo of a block or an SRAM, or the empty string
-proc macro_at {x y} {
-  global block macro_halo
-  set halo [ord::microns_to_dbu $macro_halo]
-  foreach other [$block getInsts] {
-    if {![[$other getMaster] isBlock]} continue
-    set box [$other getBBox]
-    if {$x > [$box xMin] - $halo && $x < [$box xMax] + $halo && $y > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
-      return [$other getName]
-    }
-  }
-  return ""
-}
-
+# 0.82 ns of transition. A buffer named in clock_moves moves to the median
+# of its pins. With clkbuf_4_11_0_clk_regs named (2,250 um of wire less),
+# the stage's round 1 read u_bank_i_2 at 5.20 ns, still over the limit, and
+# a hold miss of -0.213 ns that needed a second round (run clean-3-mend-move,
+# stopped in that round). The list is empty, and the miss stays open.
+# clkbuf_8_188__f_clk_regs would gain more from a move, but its 1,240 um
+# input wire would then load clkbuf_6_47_0_clk_regs, ahead of the SRAMs.
+set clock_moves {}
+set macro_halo 10.0
 proc clock_buffer_moves {} {
-  global block clock_moves
+  global block clock_moves macro_halo
+  set halo [ord::microns_to_dbu $macro_halo]
   set count 0
   foreach name $clock_moves {
     set inst [$block findInst $name]
@@ -282,10 +256,13 @@ proc clock_buffer_moves {} {
     set middle [expr {([llength $points] - 1) / 2}]
     set x [lindex [lsort -integer [lmap point $points {lindex $point 0}]] $middle]
     set y [lindex [lsort -integer [lmap point $points {lindex $point 1}]] $middle]
-    set macro [macro_at $x $y]
-    if {$macro ne ""} {
-      puts "Error: the median of $name's pins lies on $macro"
-      exit 1
+    foreach other [$block getInsts] {
+      if {![[$other getMaster] isBlock]} continue
+      set box [$other getBBox]
+      if {$x > [$box xMin] - $halo && $x < [$box xMax] + $halo && $y > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
+        puts "Error: the median of $name's pins lies on [$other getName]"
+        exit 1
+      }
     }
     lassign [$input getAvgXY] found from_x from_y
     set before 0
@@ -305,126 +282,17 @@ proc clock_buffer_moves {} {
   return $count
 }
 
-# slow-corner clock arrivals at the clock pins below a clock net, through
-# the cells that drive clock nets; a hardened block's pin counts without its
-# own tree, so the tiles' branches are not judged here
-proc clock_sink_arrivals {net} {
-  set arrivals {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set output [[$iterm getInst] findITerm X]
-      if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
-        lappend pending [$output getNet]
-        continue
-      }
-      set master [[$iterm getInst] getMaster]
-      if {[$master isBlock] && ![string match RM_IHPSG13_* [$master getName]]} continue
-      set arrival [get_property [get_pins [$iterm getName]] arrival_max_rise]
-      if {[string is double -strict $arrival] && ![string match -nocase *inf* $arrival]} {
-        lappend arrivals $arrival
-      }
-    }
-  }
-  return $arrivals
-}
-
-# the point at share of the wire's length along an L from x0 y0 to x1 y1,
-# horizontal or vertical leg first
-proc wire_point {x0 y0 x1 y1 share horizontal_first} {
-  set along [expr {$share * (abs($x1 - $x0) + abs($y1 - $y0))}]
-  set first [expr {$horizontal_first ? abs($x1 - $x0) : abs($y1 - $y0)}]
-  set step_x [expr {$x1 >= $x0 ? 1 : -1}]
-  set step_y [expr {$y1 >= $y0 ? 1 : -1}]
-  if {$horizontal_first} {
-    if {$along <= $first} {
-      return [list [expr {round($x0 + $step_x * $along)}] $y0]
-    }
-    return [list $x1 [expr {round($y0 + $step_y * ($along - $first))}]]
-  }
-  if {$along <= $first} {
-    return [list $x0 [expr {round($y0 + $step_y * $along)}]]
-  }
-  return [list [expr {round($x0 + $step_x * ($along - $first))}] $y1]
-}
-
-# A wire whose branch holds more than a clock_branch_parts-th of the tree's
-# clock pins is a trunk: a repeater there would move those registers
-# against the tiles' pins and cfg_clk, which were balanced to them.
-set clock_branch_parts 16
-proc clock_branch_repeaters {} {
-  global block clock_late_limit clock_branch_length clock_repeater clock_branch_parts
-  set tree_pins [llength [clock_sink_arrivals [[$block findBTerm clk] getNet]]]
-  set candidates {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    lassign [$driver getAvgXY] found driver_x driver_y
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set output [[$iterm getInst] findITerm X]
-      if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
-      lassign [$iterm getAvgXY] found x y
-      set length [ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
-      if {$length <= $clock_branch_length} continue
-      set arrivals [clock_sink_arrivals [$output getNet]]
-      if {![llength $arrivals]} continue
-      set latest [tcl::mathfunc::max {*}$arrivals]
-      if {$latest <= $clock_late_limit} continue
-      if {[llength $arrivals] * $clock_branch_parts > $tree_pins} {
-        puts [format "clock branches: %s, %.0f um from its driver, a trunk of %d of %d clock pins" \
-          [$iterm getName] $length [llength $arrivals] $tree_pins]
-        continue
-      }
-      lappend candidates [list $iterm $net $driver_x $driver_y $x $y $length $latest]
-    }
-  }
-  set count 0
-  foreach candidate $candidates {
-    lassign $candidate iterm net driver_x driver_y x y length latest
-    set placed 0
-    foreach share {0.5 0.4 0.6 0.3 0.7} {
-      foreach horizontal_first {1 0} {
-        lassign [wire_point $driver_x $driver_y $x $y $share $horizontal_first] px py
-        if {[macro_at $px $py] eq ""} {
-          set placed 1
-          break
-        }
-      }
-      if {$placed} break
-    }
-    if {!$placed} {
-      puts [format "clock branches: %s, %.0f um from its driver, no place off the macros" [$iterm getName] $length]
-      continue
-    }
-    lassign [new_buffer $clock_repeater clock_repeater $net $px $py] repeater repeated
-    $repeated setSigType CLOCK
-    $iterm disconnect
-    $iterm connect $repeated
-    puts [format "clock branches: %s, %.0f um from its driver, latest pin below %.3f ns: %s at %.1f %.1f um" \
-      [$iterm getName] $length $latest [$repeater getName] [ord::dbu_to_microns $px] [ord::dbu_to_microns $py]]
-    incr count
-  }
-  puts "clock branches: $count repeaters"
-  return $count
-}
-
 # The ECO stage's slow-driver search is left out: its buffers shorten paths,
 # as on u_bank_select/_074_, and this stage has no round after its last to
-# repair the hold that they take. Round 1 makes the clock edits and mends
-# the electrical and setup misses. Hold is read on a tree whose wires are
-# extracted, so the delay cells of registers and SRAMs come in the round
-# after the clock edits, and a third round takes what that one left.
+# repair the hold that they take. Round 1 moves any clock buffer listed and
+# mends the electrical and setup misses.
+# Hold is read on a tree whose wires are extracted, so its delay cells come
+# in the round after a move.
 proc eco_edits {} {
   stamp "edits of round $::round"
   set moved 0
   if {$::round == 1} {
     set moved [clock_buffer_moves]
-    incr moved [clock_branch_repeaters]
     dict incr ::eco_edit_counts clock $moved
   }
   dict incr ::eco_edit_counts setup [setup_sizes]
