@@ -186,4 +186,6 @@ A third try at the insertion delay, the mend stage with three buffers taken
 out of the register tree's delay chain and one ``cfg_clk`` balance cell
 changed from ``dlygate4sd3_1`` to ``dlygate4sd1_1``, ran in the separate
 checkout at two threads. It was still routing its round 1 at the end of
-the session and gave no result.
+the session and gave no result, and it was lost with the machine. The
+next try with a result, a move with clock repeaters, is in
+runs/clean-4.rst.

@@ -95,3 +95,9 @@ clean-3-top-mend,brookite_dpd,eco,0.019,,0.020,,0,1629286,109396,"mend stage 5_m
 clean-3-mend-move,brookite_dpd,eco,0.050,,-0.213,,,,,"the same stage in a separate checkout with clkbuf_4_11_0_clk_regs moved to the median of its pins (2,250 um less pin distance), hold cells left to round 2: round 1 setup +0.050 ns, hold -0.213 ns; make insertion-delay on a copy of its round 1 extraction read 5.204 ns (u_bank_i_2), 0.12 ns gained; stopped in round 2, not adopted"
 clean-3-mend-final,brookite_dpd,final,0.019,0.000,0.020,,0,1629286,109396,"final stage on 5_mend.odb, 307 s at 13 threads at 0c41b9a; hold +0.140 ns slow, +0.020 ns fast; own checks: check-floorplan, scan-flush (8 chains, 9,184 bits), port-neighbours (input setup +0.347 ns, output hold +0.164 ns fast), flat-timing (worst +0.019 ns setup, +0.020 ns hold) pass; insertion-delay fails at 5.32 ns slow (3.22 to 5.32 ns; 1.53 to 2.67 ns fast by hand); clock-skew-window trail 0.307 / lead 0.054 ns (demo fails -8.087 ns); picture runs/brookite_dpd_final.png"
 top-whole-7,brookite_dpd,sign-off,0.019,,0.020,,,1629286,,"whole signoff run with --record at b176f2f on the final database of clean-3-mend (make signoff-top THREADS=11), still in its DRC check at the session's end: 24 checks passed (slack, electrical, clocks, antenna, lvs, routing, ir, mutants, gatesim among them); setup +0.019 ns slow, hold +0.020 ns fast, shift hold +0.013 ns; a first run at 0c41b9a was stopped after failing slack and electrical on their stale pending rows alone"
+clean-4-tile-final,brookite_tile,final,0.313,0.000,0.047,0,0,506092,29026,"rebuild from an empty build folder on a new machine (make tile-gds tile-abstract at 1cde914, 8 threads): synthesis 885 s, route 1,124 s, final 49 s; final report equal to clean-3-tile-final's (setup +0.313 ns slow, hold +0.047 ns fast, latency 1.53 to 1.92 ns slow)"
+tile-whole-8,brookite_tile,sign-off,0.313,,0.047,,0,506092,,"whole signoff run with --record at 1cde914 (make signoff-tile, -j 2, beside the top's placement and tree stages): SIGNOFF PASS, 28 checks; mutants 26 of 30 and 19 of 20, mutant 27 proved equivalent in 9.71 s; the command noted that nothing failed under the pending row brookite_tile:mutants"
+clean-4-top-place,brookite_dpd,placement,-0.103,-0.287,,,,1407626,97721,"rebuild at 1cde914 on the new machine: synthesis 290 s at 4 threads, placement 1,427 s at 13 threads; figures equal clean-3-top-place's"
+clean-4-top-cts,brookite_dpd,clock tree,-0.469,-3.108,0.058,,,1565903,104061,"rebuild, tree stage 2,319 s at 13 threads; metrics equal clean-3-top-cts's (latency 3.12 to 4.77 ns slow, 1.48 to 2.87 ns fast)"
+clean-4-top-groute,brookite_dpd,global route,-0.970,-148.8,,0,,,,"rebuild, first global route session 2,613 s at 13 threads (ended with the mend script of 9641384 checked out, stage inputs as at 1cde914): 2,232 diodes, overflow 0, repair -1.160 to -0.970 ns, as in clean-3-top-groute"
+clean-4-clock-edits,brookite_dpd,global route,-1.008,,,,,,,"scratch session on a copy of clean-4's 5_1_groute.odb, slow corner estimated from a new global route: the clock edits of 9641384 (clkbuf_4_11_0_clk_regs to the median of its pins, buf_16 repeaters on 8 late tree wires over 1,200 um) took the latest clock pin from 5.277 to 5.365 ns and setup from -0.972 to -1.008 ns; legalization left the buffer at 2200.8 1451.5 um; reverted in c3f4ce6"
