@@ -36,10 +36,15 @@ and each one so far has given the figures of its clean-3 run.
      - 2,613 s
      - 13
      - repair -1.160 to -0.970 ns, TNS -148.8 ns, as clean-3-top-groute
+   * - top 5_groute
+     - 3,218 s
+     - 13
+     - -1.044 ns, TNS -23.169 ns, latency 3.23 to 5.09 ns slow, as
+       clean-3-top-groute-2
 
 This machine ran the top's stages in about half the wall time of clean-3.
-The later stages of the top (``5_groute`` on) were still running at the end
-of the session and are not recorded here.
+The route stage and those after it were still running at the end of the
+session and are not recorded here.
 
 Tile sign-off (tile-whole-8)
 ----------------------------
@@ -113,3 +118,19 @@ row. The SRAM clock buffers of ``u_bank_i_1`` and ``u_bank_i_2`` hang on
 leaves of that branch, about 1 ns after their target of 0.3 ns ahead of the
 register mean (tree stage log, ``sram round 1``). A tree that reaches the
 north bank row without that detour has to come from the tree stage.
+
+A scratch session on the same copy tried the other way, as a lead for a
+fourth try and not as a fix. Each tree buffer or SRAM clock buffer that
+drives a clock pin after 5.0 ns (25 of them) was fed from another net of
+the tree, reached from the ``clk`` port through buffers alone so that no
+clock gate lies between, within 1,000 um and with fewer than eight loads,
+the net chosen by its driver's arrival plus the buffer's own delay and
+1 ps for every 2 um of wire, against the register mean. On the new global
+route the latest clock pin went from 5.277 to 5.062 ns, the pins below
+``clkbuf_4_11_0_clk_regs`` to 5.040 ns at most. The estimate put the
+SRAMs of ``u_bank_i_1`` and ``u_bank_i_2`` at 2.74 and 2.52 ns, where it
+aimed at about 4.1 ns, and the worst setup fell from -0.972 to -1.332 ns,
+so the step needs a truer estimate and a target for the SRAMs before it
+can go into the mend stage. The tree stage's own step for late leaves
+(``late_leaf_limit``) works on placement estimates, which read this branch
+about 0.5 ns early (4.77 ns at the tree stage), so it never saw it.
