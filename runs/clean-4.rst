@@ -41,10 +41,17 @@ and each one so far has given the figures of its clean-3 run.
      - 13
      - -1.044 ns, TNS -23.169 ns, latency 3.23 to 5.09 ns slow, as
        clean-3-top-groute-2
+   * - top 5_route
+     - 4,980 s
+     - 13
+     - -1.071 ns on the extraction before the stage's repair, latency 3.23
+       to 5.26 ns slow, 0 router markers, 1 antenna net, as
+       clean-3-top-route
 
 This machine ran the top's stages in about half the wall time of clean-3.
-The route stage and those after it were still running at the end of the
-session and are not recorded here.
+The ECO stage that make started next was stopped after its first
+extraction, since it could not end within the session, and the stages
+after the route are not recorded here.
 
 Tile sign-off (tile-whole-8)
 ----------------------------

@@ -101,5 +101,6 @@ clean-4-top-place,brookite_dpd,placement,-0.103,-0.287,,,,1407626,97721,"rebuild
 clean-4-top-cts,brookite_dpd,clock tree,-0.469,-3.108,0.058,,,1565903,104061,"rebuild, tree stage 2,319 s at 13 threads; metrics equal clean-3-top-cts's (latency 3.12 to 4.77 ns slow, 1.48 to 2.87 ns fast)"
 clean-4-top-groute,brookite_dpd,global route,-0.970,-148.8,,0,,,,"rebuild, first global route session 2,613 s at 13 threads (ended with the mend script of 9641384 checked out, stage inputs as at 1cde914): 2,232 diodes, overflow 0, repair -1.160 to -0.970 ns, as in clean-3-top-groute"
 clean-4-top-groute-2,brookite_dpd,global route,-1.044,-23.169,-0.149,0,,1605795,108073,"rebuild, second global route session 3,218 s at 13 threads (stage inputs as at 1cde914): metrics equal clean-3-top-groute-2's (latency 3.23 to 5.09 ns slow, fast hold -0.149 ns)"
+clean-4-top-route,brookite_dpd,detailed route,-1.071,-10.961,-0.274,,0,1605795,108073,"rebuild, route stage 4,980 s at 13 threads (stage inputs as at 1cde914): figures equal clean-3-top-route's (extraction after the first route, latency 3.23 to 5.26 ns slow, 0 router markers, 1 antenna net left to the ECO stage); the ECO stage was started by make and stopped after its first extraction, at the end of the session"
 clean-4-clock-edits,brookite_dpd,global route,-1.008,,,,,,,"scratch session on a copy of clean-4's 5_1_groute.odb, slow corner estimated from a new global route: the clock edits of 9641384 (clkbuf_4_11_0_clk_regs to the median of its pins, buf_16 repeaters on 8 late tree wires over 1,200 um) took the latest clock pin from 5.277 to 5.365 ns and setup from -0.972 to -1.008 ns; legalization left the buffer at 2200.8 1451.5 um; reverted in c3f4ce6"
 clean-4-leaf-feed,brookite_dpd,global route,-1.332,,,,,,,"scratch session on a copy of clean-4's 5_1_groute.odb, not a flow stage: 25 tree and SRAM clock buffers with a clock pin after 5.0 ns fed from earlier ungated tree nets; latest clock pin 5.277 to 5.062 ns, but the SRAMs of u_bank_i_1 and u_bank_i_2 came out at 2.74 and 2.52 ns and setup fell from -0.972 to -1.332 ns; not adopted"
