@@ -126,7 +126,7 @@ leaves of that branch, about 1 ns after their target of 0.3 ns ahead of the
 register mean (tree stage log, ``sram round 1``). A tree that reaches the
 north bank row without that detour has to come from the tree stage.
 
-A scratch session on the same copy tried the other way, as a lead for a
+A scratch session on the same copy tried the other way, as a pointer to a
 fourth try and not as a fix. Each tree buffer or SRAM clock buffer that
 drives a clock pin after 5.0 ns (25 of them) was fed from another net of
 the tree, reached from the ``clk`` port through buffers alone so that no
