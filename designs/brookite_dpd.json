@@ -23,7 +23,8 @@
       "+test=singular",
       "+test=zero_pivot",
       "+test=capture_mid_fold",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=newton_ties"
     ]
   },
   "spec": "doc/specification.rst",

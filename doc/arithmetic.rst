@@ -118,6 +118,12 @@ boundary unit keeps ``y`` and ``e`` of the last update of each ``r(k)`` as its
 inverse, ``1/r(k) = y * 2**(e - 40)``. A zero norm leaves ``r``, ``y`` and ``e``
 unchanged (all zero at the start of the solve).
 
+Of the roundings in the Newton step only ``u`` meets exact ties, since
+``y0*y0`` and ``y0*(3*2**17 - u)`` are never half-way at their rounding
+points. For three values of ``m16`` (104448, 233472 and 256000) the product
+``m16*t`` lies half-way between two values of ``u`` with the lower one even,
+and rounding it up would give another ``y``.
+
 Apply, for every column ``j > k`` of the row, with ``T = T(k,j)``:
 
 .. code-block:: text

@@ -304,6 +304,16 @@ def region0_image(R):
     return image
 
 
+def region0_matrix(image):
+    R = {}
+    for i, j in ENTRIES:
+        tile, local_column = owner(j)
+        address = bank_address(0, local_column, i)
+        R[(i, j)] = (to_signed(image[tile * 256 + address], 32),
+                     to_signed(image[tile * 256 + 128 + address], 32))
+    return R
+
+
 # whole case
 
 def decode_config(config):
@@ -318,10 +328,14 @@ def decode_config(config):
     }
 
 
+# a case without samples solves the region 0 image R as written over AXI
 def run_case(config, obs, pd, R=None, rotation_trace=None, fold_trace=None, backsub_trace=None):
     settings = decode_config(config)
     fold_clamps = {}
-    for block in range(settings["blocks"]):
+    blocks = settings["blocks"] if obs is not None else 0
+    if obs is None and R is None:
+        raise ValueError("a case without samples needs a matrix")
+    for block in range(blocks):
         window = slice(block * BLOCK_SAMPLES, (block + 1) * BLOCK_SAMPLES)
         samples_y = [unpack_complex(word, 16) for word in obs[window]]
         samples_x = [unpack_complex(word, 16) for word in pd[window]]
@@ -382,9 +396,18 @@ def write_hex(path, words, digits):
 
 
 def load_case(folder):
-    return (read_hex(os.path.join(folder, "config.hex")),
+    config = read_hex(os.path.join(folder, "config.hex"))
+    if not os.path.exists(os.path.join(folder, "obs.hex")):
+        return config, None, None
+    return (config,
             read_hex(os.path.join(folder, "obs.hex")),
             read_hex(os.path.join(folder, "pd.hex")))
+
+
+def load_matrix(folder, obs):
+    if obs is not None:
+        return None
+    return region0_matrix(read_hex(os.path.join(folder, "region0.hex")))
 
 
 # command line
@@ -427,7 +450,8 @@ def main():
     rotation_trace = []
     fold_trace = [] if "fold" in options.trace else None
     backsub_trace = []
-    result = run_case(config, obs, pd, None, rotation_trace, fold_trace, backsub_trace)
+    R = load_matrix(options.case, obs)
+    result = run_case(config, obs, pd, R, rotation_trace, fold_trace, backsub_trace)
 
     if fold_trace is not None:
         print_fold(fold_trace, result)
@@ -438,7 +462,7 @@ def main():
 
     settings = result["settings"]
     print("acc_shift %d  block_shift %d  coef_shift %d  blocks %d" % (
-        settings["acc_shift"], settings["block_shift"], settings["coef_shift"], settings["blocks"]))
+        settings["acc_shift"], settings["block_shift"], settings["coef_shift"], settings["blocks"] if obs else 0))
     print("index          word         I         Q")
     for index, word in enumerate(result["coef"]):
         value = unpack_complex(word, 18)

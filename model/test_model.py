@@ -12,7 +12,7 @@ import numpy as np
 MODEL_DIR = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(MODEL_DIR)
 CASES_DIR = os.path.join(ROOT, "tests", "cases")
-CASE_NAMES = ["workload", "blocks", "terms", "singular", "zero_pivot", "capture_mid_fold"]
+CASE_NAMES = ["workload", "blocks", "terms", "singular", "zero_pivot", "capture_mid_fold", "newton_ties"]
 
 # the 16-fraction-bit cosine and sine limit the solve to about -45 dB on the
 # workload, which a floating-point Givens pass with only c and s rounded
@@ -179,6 +179,10 @@ def check_rotation(m):
     # N = 25: index 100, t = 83468, u = 130419, y = 104857, S.Q = 52428.5 to even
     expect(problems, "rotation(3, 4j)", rotation(3, (0, 4)), (39321, 0, 52428, 5, 104857, 21, False))
 
+    # N = 165471**2: e = 6, m16 = 104448, t = 81840, m16 * t = 0x1fd808000 is
+    # half-way, so u = 130432 to even and y = 103824
+    expect(problems, "rotation(0, 165471)", rotation(0, (165471, 0)), (0, 65536, 0, 165471, 103824, 6, False))
+
     # a zero norm keeps the inverse it is given
     step = m.rotation(0, (0, 0), 99, 7)
     expect(problems, "zero norm keeps y and e", (step["y"], step["e"]), (99, 7))
@@ -235,7 +239,7 @@ KNOWN_ANSWERS = [check_rounding, check_layout, check_basis, check_fold, check_pr
 def compare_case(m, name):
     folder = os.path.join(CASES_DIR, name)
     config, obs, pd = m.load_case(folder)
-    result = m.run_case(config, obs, pd)
+    result = m.run_case(config, obs, pd, m.load_matrix(folder, obs))
     problems = []
     for filename, expected in (("coef.hex", result["coef"]), ("status.hex", [result["status"]]),
                                ("region0.hex", result["region0"])):
@@ -347,6 +351,34 @@ def check_broken_rounding():
     return problems
 
 
+# half-way u rounded up
+
+def half_up_inverse_sqrt(m):
+    def inverse_sqrt(norm):
+        e = (48 - norm.bit_length()) >> 1
+        scaled = norm << (2 * e)
+        y0 = m.TABLE[scaled >> 40]
+        t = m.rne(y0 * y0, 17)
+        u = ((scaled >> 30) * t + (1 << 15)) >> 16
+        return min(m.rne(y0 * (3 * (1 << 17) - u), 18), 1 << 17), e
+    return inverse_sqrt
+
+
+def check_half_up_newton():
+    broken = load_variant("brookite_model_half_up")
+    broken.inverse_sqrt = half_up_inverse_sqrt(broken)
+    problems = []
+    detected = check_rotation(broken)
+    print("     half-up u: %d known answers wrong" % len(detected))
+    if not detected:
+        problems.append("the rotation known answers do not see u rounded half up")
+    differences = compare_case(broken, "newton_ties")
+    print("     half-up u, newton_ties: %s" % ("; ".join(differences) or "no difference"))
+    if not any("coef.hex" in difference for difference in differences):
+        problems.append("the newton_ties coefficients do not see u rounded half up")
+    return problems
+
+
 # skipped triangle write
 
 def check_skipped_write():
@@ -423,6 +455,7 @@ def main():
     for name in CASE_NAMES:
         run("case %s" % name, compare_case, model, name)
     run("truncation is detected", check_broken_rounding)
+    run("half-up rounding of u is detected", check_half_up_newton)
     run("skipped triangle write is detected", check_skipped_write)
     run("cases on disk are current", check_generated)
     print("%d passed, %d failed" % (passed, failed))

@@ -356,16 +356,19 @@ module brookite_dpd_tb;
     $readmemh({directory, "config.hex"}, config_words);
     foreach (config_words[i])
       if (config_words[i][32]) fatal($sformatf("%sconfig.hex has no word %0d", directory, i));
-    case_blocks = (config_words[1][15:0] == 16'd0) ? 1 : int'(config_words[1][15:0]);
+    // a case with BLOCKS 0 has no samples, and its region 0 is written over AXI
+    case_blocks = int'(config_words[1][15:0]);
     if (case_blocks > MAX_BLOCKS)
       fatal($sformatf("%s: %0d blocks, the bench holds %0d", name, case_blocks, MAX_BLOCKS));
     case_new_acc = config_words[2][0];
 
-    $readmemh({directory, "obs.hex"}, obs_words);
-    $readmemh({directory, "pd.hex"}, pd_words);
-    for (int i = 0; i < case_blocks * BLOCK_SAMPLES; i++)
-      if (obs_words[i][32] || pd_words[i][32])
-        fatal($sformatf("%sobs.hex or pd.hex has no word %0d", directory, i));
+    if (case_blocks > 0) begin
+      $readmemh({directory, "obs.hex"}, obs_words);
+      $readmemh({directory, "pd.hex"}, pd_words);
+      for (int i = 0; i < case_blocks * BLOCK_SAMPLES; i++)
+        if (obs_words[i][32] || pd_words[i][32])
+          fatal($sformatf("%sobs.hex or pd.hex has no word %0d", directory, i));
+    end
 
     $readmemh({directory, "coef.hex"}, coef_words);
     foreach (coef_words[i])
@@ -1371,6 +1374,15 @@ module brookite_dpd_tb;
   longint inverse_e [23];
   longint largest_norm;
 
+  // rotations whose m16 * t lies half-way and is rounded down to even, where
+  // rounding half up would give another y
+  typedef struct {
+    int row;
+    int stage;
+    longint m16;
+  } halfway_rotation_t;
+  halfway_rotation_t halfway_rotations [$];
+
   function automatic longint rne64(input longint value, input int bits);
     longint quotient;
     longint remainder;
@@ -1422,8 +1434,10 @@ module brookite_dpd_tb;
     longint table_value;
     longint m16;
     longint t;
+    longint product;
     longint u;
     longint y;
+    longint y_up;
     longint c;
     longint s_i;
     longint s_q;
@@ -1449,10 +1463,21 @@ module brookite_dpd_tb;
       table_value = rsqrt_table(scaled >>> 40);
       m16 = scaled >>> 30;
       t = rne64(table_value * table_value, 17);
-      u = rne64(m16 * t, 16);
+      product = m16 * t;
+      u = rne64(product, 16);
       y = rne64(table_value * (3 * 131072 - u), 18);
       if (y > 131072)
         y = 131072;
+
+      // half-way product, u rounded down to even
+      if (product[16:0] == 17'h0_8000) begin
+        y_up = rne64(table_value * (3 * 131072 - ((product + 64'sh8000) >>> 16)), 18);
+        if (y_up > 131072)
+          y_up = 131072;
+        if (y_up != y)
+          halfway_rotations.push_back('{row, k, m16});
+      end
+
       c = clamp(rne64(diagonal[k] * y, 24 - e), -signed_limit(18) - 1, signed_limit(18));
       s_i = clamp(rne64(row_i[k] * y, 24 - e), -signed_limit(18) - 1, signed_limit(18));
       s_q = clamp(rne64(row_q[k] * y, 24 - e), -signed_limit(18) - 1, signed_limit(18));
@@ -1492,6 +1517,7 @@ module brookite_dpd_tb;
     expect_singular = 0;
     expect_saturation = 0;
     largest_norm = 0;
+    halfway_rotations.delete();
 
     for (int i = 0; i < 23; i++)
       for (int j = 0; j < 24; j++) begin
@@ -1583,6 +1609,73 @@ module brookite_dpd_tb;
     if (largest_norm < (64'sd1 <<< 46))
       fail($sformatf("written matrix: largest norm 0x%012h, expected at least 2**46", largest_norm));
     $display("written matrix: largest norm 0x%012h, coefficient 0 expected 0x%09h", largest_norm, coef_words[0][35:0]);
+    clear_status();
+    solve_case(READY_HIGH, 0);
+  endtask
+
+  // The case's matrix is written over AXI and solved as it stands. Row 22
+  // meets a product m16 * t exactly half-way between two values of u at
+  // stages 3, 11 and 22, so a design that rounds u half up fails on the
+  // coefficients. The bench's own solve must agree with the case files and
+  // meet those three rotations, and no others.
+  task automatic test_newton_ties();
+    logic [36:0] case_coefficients [TERMS];
+    int expected_stages [3] = '{3, 11, 22};
+    int column;
+    string found;
+    load_case("newton_ties");
+    if (case_blocks != 0)
+      fatal("the newton_ties case should have no samples");
+
+    // bench arithmetic
+    for (int i = 0; i < 23; i++)
+      for (int j = 0; j < 24; j++) begin
+        matrix_i[i][j] = 0;
+        matrix_q[i][j] = 0;
+      end
+    for (int tile = 0; tile < 6; tile++)
+      for (int word = 0; word < 128; word++)
+        if (region0_entry(tile, word)) begin
+          column = region0_column(tile, word);
+          matrix_i[word & 31][column] = longint'(signed'(region0_words[tile * 256 + word][31:0]));
+          matrix_q[word & 31][column] = longint'(signed'(region0_words[tile * 256 + 128 + word][31:0]));
+        end
+    case_coefficients = coef_words;
+    expected_solve(int'(config_words[0][12:8]), int'(config_words[0][20:16]));
+    foreach (coef_words[k])
+      if (coef_words[k] !== case_coefficients[k])
+        fail($sformatf("bench arithmetic gives coefficient %0d 0x%09h, coef.hex 0x%09h", k, coef_words[k][35:0],
+                       case_coefficients[k][35:0]));
+    if ({expect_singular, expect_saturation} != status_words[0][1:0])
+      fail($sformatf("bench arithmetic gives status bits %0b%0b, status.hex 0x%08h", expect_singular,
+                     expect_saturation, status_words[0][31:0]));
+    coef_words = case_coefficients;
+    expect_saturation = status_words[0][0];
+    expect_singular = status_words[0][1];
+
+    // half-way rotations
+    found = "";
+    foreach (halfway_rotations[n])
+      found = {found, $sformatf(" (%0d, %0d) m16 0x%05h", halfway_rotations[n].row, halfway_rotations[n].stage,
+                                halfway_rotations[n].m16)};
+    $display("newton_ties: %0d half-way products rounded down to even that half up would change:%s",
+             halfway_rotations.size(), halfway_rotations.size() == 0 ? " none" : found);
+    if (halfway_rotations.size() != 3)
+      fail($sformatf("%0d half-way rotations, expected (22, 3), (22, 11) and (22, 22)", halfway_rotations.size()));
+    else
+      foreach (halfway_rotations[n])
+        if (halfway_rotations[n].row != 22 || halfway_rotations[n].stage != expected_stages[n])
+          fail($sformatf("half-way rotation %0d at (%0d, %0d), expected (22, %0d)", n, halfway_rotations[n].row,
+                         halfway_rotations[n].stage, expected_stages[n]));
+
+    // region 0 and shifts over axi
+    for (int tile = 0; tile < 6; tile++)
+      for (int word = 0; word < 128; word++)
+        if (region0_entry(tile, word)) begin
+          bank_write(tile, 0, word, region0_words[tile * 256 + word][31:0]);
+          bank_write(tile, 1, word, region0_words[tile * 256 + 128 + word][31:0]);
+        end
+    write_ok(REG_SHIFT, config_words[0][31:0]);
     clear_status();
     solve_case(READY_HIGH, 0);
   endtask
@@ -2469,7 +2562,7 @@ module brookite_dpd_tb;
       "capture_mid_fold": watchdog_cycles = 300000;
       "stalls", "resets", "singular": watchdog_cycles = 90000;
       "backpressure": watchdog_cycles = 260000;
-      "axi": watchdog_cycles = 40000;
+      "axi", "newton_ties": watchdog_cycles = 40000;
       default: watchdog_cycles = 60000;
     endcase
 
@@ -2499,6 +2592,7 @@ module brookite_dpd_tb;
       "resets": test_resets();
       "singular": test_singular();
       "zero_pivot": run_case("zero_pivot", READY_HIGH, 0);
+      "newton_ties": test_newton_ties();
       "capture_mid_fold": test_capture_mid_fold();
       "backpressure": test_backpressure();
       default: fail($sformatf("unknown test '%s'", test_name));

@@ -302,6 +302,109 @@ def case_capture_mid_fold():
             "status": 0, "note": "two ordinary blocks for a capture armed during the fold"}
 
 
+# Newton step: m16 values whose product m16 * t lies exactly half-way
+# between two values of u with the lower one even, and for which rounding
+# that half up would change y
+def halfway_m16():
+    values = []
+    for m16 in range(1 << 16, 1 << 18):
+        y0 = model.TABLE[m16 >> 10]
+        t = model.rne(y0 * y0, 17)
+        product = m16 * t
+        if product & 0xFFFF != 0x8000 or (product >> 16) & 1:
+            continue
+        u_even = model.rne(product, 16)
+        u_up = (product + 0x8000) >> 16
+        y_even = min(model.rne(y0 * (3 * (1 << 17) - u_even), 18), 1 << 17)
+        y_up = min(model.rne(y0 * (3 * (1 << 17) - u_up), 18), 1 << 17)
+        if y_even != y_up:
+            values.append(m16)
+    return values
+
+
+def normalized(norm):
+    e = (48 - norm.bit_length()) >> 1
+    return (norm << (2 * e)) >> 30, e
+
+
+def stage_norm(R, row, stage):
+    trace = solve_matrix(R, 0)["trace"]
+    record = next(record for record in trace if record["i"] == row and record["k"] == stage)
+    return record["r"] ** 2 + record["x"][0] ** 2 + record["x"][1] ** 2
+
+
+def halfway_rotations(trace, values):
+    return [(record["i"], record["k"]) for record in trace if not record["zero"] and
+            normalized(record["r"] ** 2 + record["x"][0] ** 2 + record["x"][1] ** 2)[0] in values]
+
+
+def place_halfway(R, entry, row, stage, m16, e):
+    # the norm at (row, stage) grows with the real part of the entry; take
+    # the middle of the values that give m16 at exponent e
+    lower = m16 << (30 - 2 * e)
+
+    def norm_at(value):
+        R[entry] = (value, 0)
+        return stage_norm(R, row, stage)
+
+    low, high = 0, (1 << 23) - 1
+    while high - low > 1:
+        middle = (low + high) // 2
+        if norm_at(middle) >= lower:
+            high = middle
+        else:
+            low = middle
+    hits = []
+    value = high
+    while normalized(norm_at(value)) == (m16, e):
+        hits.append(value)
+        value += 1
+    if not hits:
+        fail("newton_ties: no value of %r gives m16 = %d at row %d stage %d" % (entry, m16, row, stage))
+    R[entry] = (hits[len(hits) // 2], 0)
+
+
+def set_coefficient(R, row, target):
+    # coefficient row is affine in column 23 of that row, apart from rounding
+    limit = (1 << 23) - 1
+    step = 1 << 17
+    for _ in range(3):
+        start = R[(row, 23)]
+        before = model.unpack_complex(model.coefficients(solve_matrix(R, 0)["w"], 0)[0][row], 18)
+        R[(row, 23)] = (start[0] + step, start[1] + step)
+        after = model.unpack_complex(model.coefficients(solve_matrix(R, 0)["w"], 0)[0][row], 18)
+        R[(row, 23)] = tuple(
+            max(-limit, min(limit, start[n] + round((target[n] - before[n]) * step / (after[n] - before[n]))))
+            for n in range(2))
+
+
+def case_newton_ties():
+    # a tridiagonal matrix written over AXI; entries (3, 22) and (11, 22) and
+    # diagonal 22 put the last update of r(3), r(11) and r(22) on the three
+    # half-way values of m16, and column 23 makes those coefficients large,
+    # so that the 2**-16 step of y moves them
+    values = halfway_m16()
+    if len(values) != 3:
+        fail("newton_ties: %d half-way values of m16, expected 3" % len(values))
+    R = {entry: (0, 0) for entry in model.ENTRIES}
+    for i in range(model.TERMS):
+        R[(i, i)] = (0x20_0000 + i * 0x1_0000, 0)
+        R[(i, 23)] = (0x10_0000 - i * 0x1_2345, -0x8_0000 + i * 0x9876)
+        if i < model.TERMS - 1:
+            R[(i, i + 1)] = (0x8000 + i * 0x100, -0x4000 - i * 0x80)
+    place_halfway(R, (3, 22), 22, 3, values[0], 2)
+    place_halfway(R, (11, 22), 22, 11, values[1], 2)
+    place_halfway(R, (22, 22), 22, 22, values[2], 3)
+    for row, target in ((22, (110000, -105000)), (11, (-100000, 95000)), (3, (105000, 100000))):
+        set_coefficient(R, row, target)
+    ties = halfway_rotations(solve_matrix(R, 0)["trace"], values)
+    if ties != [(22, 3), (22, 11), (22, 22)]:
+        fail("newton_ties: half-way rotations at %r" % ties)
+    return {"terms": GMP_TERMS, "obs": None, "pd": None, "matrix": R, "shifts": (0, 0, 0), "blocks": 0,
+            "status": 0, "halfway": ties,
+            "note": "no fold, region 0 written over AXI, u exactly half-way in row 22 at stages 3, 11 and 22"}
+
+
 CASES = [
     ("workload", case_workload),
     ("blocks", case_blocks),
@@ -309,6 +412,7 @@ CASES = [
     ("singular", case_singular),
     ("zero_pivot", case_zero_pivot),
     ("capture_mid_fold", case_capture_mid_fold),
+    ("newton_ties", case_newton_ties),
 ]
 
 
@@ -331,8 +435,9 @@ def write_case(folder, case, result):
     acc, block, coef = case["shifts"]
     model.write_hex(os.path.join(folder, "config.hex"),
                     config_words(case["terms"], acc, block, coef, case["blocks"]), 8)
-    model.write_hex(os.path.join(folder, "obs.hex"), case["obs"], 8)
-    model.write_hex(os.path.join(folder, "pd.hex"), case["pd"], 8)
+    if case["obs"] is not None:
+        model.write_hex(os.path.join(folder, "obs.hex"), case["obs"], 8)
+        model.write_hex(os.path.join(folder, "pd.hex"), case["pd"], 8)
     model.write_hex(os.path.join(folder, "coef.hex"), result["coef"], 9)
     model.write_hex(os.path.join(folder, "status.hex"), [result["status"]], 8)
     model.write_hex(os.path.join(folder, "region0.hex"), result["region0"], 8)
@@ -367,7 +472,10 @@ generator writes now. ``python3 model/brookite_model.py tests/cases/NAME
 --trace rotations`` prints the expected coefficients of a case with the
 rotation trace.
 
-Every file is ``$readmemh`` text with one hex word a line.
+Every file is ``$readmemh`` text with one hex word a line. A case without
+``obs.hex`` and ``pd.hex`` has no fold. Its ``region0.hex`` is written to
+region 0 over AXI and solved with the shifts of ``config.hex``, and its
+``BLOCKS`` word is 0.
 
 .. list-table::
    :header-rows: 1
@@ -390,7 +498,7 @@ Every file is ``$readmemh`` text with one hex word a line.
      - bit 0 saturation sticky after the solve, bit 1 singular
    * - ``region0.hex``
      - 1536 x 32 bits
-     - region 0 after the fold, word ``tile * 256 + bank * 128 + address``
+     - region 0 after the fold or as written, word ``tile * 256 + bank * 128 + address``
        (bank 0 I, bank 1 Q), zero where no entry is stored
 
 .. list-table::
@@ -432,7 +540,7 @@ def main():
         acc, block, coef = case["shifts"]
         config = config_words(case["terms"], acc, block, coef, case["blocks"])
         trace = []
-        result = model.run_case(config, case["obs"], case["pd"], rotation_trace=trace)
+        result = model.run_case(config, case["obs"], case["pd"], case.get("matrix"), rotation_trace=trace)
         check_result(name, case, result, trace)
         write_case(os.path.join(options.out, name), case, result)
         line = summary_line(name, case, result)
@@ -446,6 +554,8 @@ def main():
             row, stage, source, zeros = case["zero_pivot"]
             print("%-16s zero norm at row %d stage %d (term %d repeated), zero rotations %s" % (
                 "", row, stage, source, zeros))
+        if "halfway" in case:
+            print("%-16s u half-way at %s" % ("", case["halfway"]))
 
     with open(os.path.join(options.out, "README.rst"), "w") as handle:
         handle.write(render_readme(lines))
