@@ -111,8 +111,8 @@ endef
 
 TILE_VIEWS := $(addprefix $(BUILD)/$(TILE)/views/$(TILE),.lef _slow.lib _typ.lib _fast.lib)
 # the scripts that each late stage sources
-CTS_TCL := flow/common/clock_feed.tcl flow/common/clock_balance.tcl flow/common/fence_members.tcl flow/common/check_supplies.tcl flow/common/report_stage.tcl flow/common/rebuffer_chains.tcl flow/common/wire_corners.tcl
-GROUTE_TCL := flow/common/route_setup.tcl flow/common/clock_feed.tcl flow/common/wire_corners.tcl flow/common/fence_members.tcl
+CTS_TCL := flow/common/clock_balance.tcl flow/common/fence_members.tcl flow/common/check_supplies.tcl flow/common/report_stage.tcl flow/common/rebuffer_chains.tcl flow/common/wire_corners.tcl
+GROUTE_TCL := flow/common/route_setup.tcl flow/common/wire_corners.tcl flow/common/fence_members.tcl
 GROUTE_REPAIR_TCL := $(GROUTE_TCL) flow/common/antenna_repair.tcl flow/common/check_supplies.tcl flow/common/rebuffer_chains.tcl flow/common/report_stage.tcl
 ROUTE_TCL := flow/common/antenna_repair.tcl flow/common/fence_members.tcl flow/common/report_stage.tcl
 FINAL_TCL := flow/common/check_supplies.tcl flow/common/report_stage.tcl
@@ -139,8 +139,7 @@ $(eval $(call stage,top,$(TOP),3_gplace,flow/common/global_place.tcl,$(BUILD)/$(
 $(eval $(call stage,top,$(TOP),3_scan,flow/common/scan_stitch.tcl,$(BUILD)/$(TOP)/3_gplace.odb $(BUILD)/$(TILE)/reports/scan_chains.txt))
 $(eval $(call stage,top,$(TOP),3_place,flow/common/place.tcl,$(BUILD)/$(TOP)/3_scan.odb $(TILE_VIEWS) flow/common/fence_members.tcl flow/common/rebuffer_chains.tcl flow/common/check_supplies.tcl flow/common/report_timing.tcl))
 $(eval $(call stage,top,$(TOP),4_cts,flow/common/cts.tcl,$(BUILD)/$(TOP)/3_place.odb $(TILE_VIEWS) flow/top/test_clock.tcl flow/top/neighbours.tcl $(CTS_TCL)))
-$(eval $(call stage,top,$(TOP),4_tree,flow/common/tree_route.tcl,$(BUILD)/$(TOP)/4_cts.odb $(TILE_VIEWS) flow/common/clock_feed.tcl flow/common/route_setup.tcl flow/common/wire_corners.tcl flow/common/report_stage.tcl))
-$(eval $(call stage,top,$(TOP),5_1_groute,flow/common/global_route.tcl,$(BUILD)/$(TOP)/4_tree.odb flow/top/neighbours.tcl $(GROUTE_TCL)))
+$(eval $(call stage,top,$(TOP),5_1_groute,flow/common/global_route.tcl,$(BUILD)/$(TOP)/4_cts.odb flow/top/neighbours.tcl $(GROUTE_TCL)))
 $(eval $(call stage,top,$(TOP),5_groute,flow/common/global_route_repair.tcl,$(BUILD)/$(TOP)/5_1_groute.odb flow/top/neighbours.tcl $(GROUTE_REPAIR_TCL)))
 $(eval $(call stage,top,$(TOP),5_route,flow/common/detail_route.tcl,$(BUILD)/$(TOP)/5_groute.odb flow/top/neighbours.tcl $(ROUTE_TCL)))
 $(eval $(call stage,top,$(TOP),5_eco,flow/common/eco.tcl,$(BUILD)/$(TOP)/5_route.odb flow/top/eco.tcl flow/top/neighbours.tcl flow/common/extract.tcl flow/common/mode_hold.tcl constraints/brookite_dpd.shift.sdc $(ROUTE_TCL)))
@@ -192,7 +191,7 @@ tile-gds: $(BUILD)/$(TILE)/6_final.gds
 tile-final-picture: runs/$(TILE)_final.png
 
 .PHONY: top-synth top-floorplan top-scan top-pdn top-gplace top-stitch top-place top-picture
-.PHONY: top-cts top-tree top-groute top-route top-eco top-mend top-final top-gds top-final-picture
+.PHONY: top-cts top-groute top-route top-eco top-mend top-final top-gds top-final-picture
 top-synth: $(BUILD)/$(TOP)/1_synth.v
 top-floorplan: $(BUILD)/$(TOP)/2_floorplan.odb
 top-scan: $(BUILD)/$(TOP)/2_scan.odb
@@ -202,7 +201,6 @@ top-stitch: $(BUILD)/$(TOP)/3_scan.odb
 top-place: $(BUILD)/$(TOP)/3_place.odb
 top-picture: runs/$(TOP)_place.png
 top-cts: $(BUILD)/$(TOP)/4_cts.odb
-top-tree: $(BUILD)/$(TOP)/4_tree.odb
 top-groute: $(BUILD)/$(TOP)/5_groute.odb
 top-route: $(BUILD)/$(TOP)/5_route.odb
 top-eco: $(BUILD)/$(TOP)/5_eco.odb

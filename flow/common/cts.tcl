@@ -2,7 +2,6 @@ source flow/common/open.tcl
 source flow/common/views.tcl
 read_db $build_dir/3_place.odb
 source flow/common/constraints.tcl
-source flow/common/clock_feed.tcl
 set_routing_layers -signal [join $routing_layers -]
 set block [ord::get_db_block]
 
@@ -147,6 +146,31 @@ foreach clock [all_clocks] {
 # Each SRAM gets a clock buffer of its own beside its clock pins. Until
 # arrivals can be read, the buffer hangs on the nearest tree net with room
 # under the fanout limit.
+# Only nets below the root through buffers qualify, never a gated branch.
+proc tree_nets {root} {
+  set found {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      incr loads
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [[$inst findITerm X] getNet] ne "NULL"} {
+        lappend pending [[$inst findITerm X] getNet]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [regexp {^(clkbuf|clkclone|clksplit)_} [[$driver getInst] getName]]} {
+      lassign [[$driver getInst] getLocation] x y
+      lappend found [list $net $x $y $loads]
+    }
+  }
+  return $found
+}
+
 set sram_buffers {}
 foreach entry $sram_clocks {
   lassign $entry iterm root

@@ -1,18 +1,5 @@
-# the tree stage's database, or the tree's balance on the global route
-set route_source [file rootname [file tail $::env(STAGE_SOURCE)]]
+set route_source 4_cts
 source flow/common/route_setup.tcl
-source flow/common/clock_feed.tcl
-
-# A tree buffer that the balance on the global route left without loads is
-# taken out here, where no route is in memory.
-set idle_nets {}
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL" && [regexp $tree_buffer_names [[$driver getInst] getName]]} {
-    lappend idle_nets [$net getName]
-  }
-}
-puts "[remove_idle_tree_buffers $idle_nets] idle tree buffers removed"
 
 # A diode stands beside each block input and each gate that a block drives.
 # Before the tile's abstract carried its antenna figures, such a net could

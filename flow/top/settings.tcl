@@ -86,13 +86,6 @@ set sram_rounds 3
 # (runs/top-estimate-1.rst). The tree of clean-1 reached 5.16 ns (late) at
 # registers behind a 1 mm wire from the die's centre (runs/top-cts-2.rst).
 set late_leaf_limit 4.4
-# The same step again on a global route of the whole design (tree_route),
-# whose arrivals lay within 0.02 ns of the routed tree at the latest pin of
-# clean-4 (5.277 ns against 5.26 ns after the route stage). Midway between
-# the derates, 4.6 ns is about 4.83 ns late, 0.27 ns under the limit for
-# what routing and the repair stages add (clean-3-mend: 0.23 ns from the
-# second global route to the final database).
-set route_late_leaf_limit 4.6
 set block_delay_buffer sg13g2_buf_8
 set block_tolerance 0.08
 set block_rounds 6
