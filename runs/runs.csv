@@ -104,3 +104,6 @@ clean-4-top-groute-2,brookite_dpd,global route,-1.044,-23.169,-0.149,0,,1605795,
 clean-4-top-route,brookite_dpd,detailed route,-1.071,-10.961,-0.274,,0,1605795,108073,"rebuild, route stage 4,980 s at 13 threads (stage inputs as at 1cde914): figures equal clean-3-top-route's (extraction after the first route, latency 3.23 to 5.26 ns slow, 0 router markers, 1 antenna net left to the ECO stage); the ECO stage was started by make and stopped after its first extraction, at the end of the session"
 clean-4-clock-edits,brookite_dpd,global route,-1.008,,,,,,,"scratch session on a copy of clean-4's 5_1_groute.odb, slow corner estimated from a new global route: the clock edits of 9641384 (clkbuf_4_11_0_clk_regs to the median of its pins, buf_16 repeaters on 8 late tree wires over 1,200 um) took the latest clock pin from 5.277 to 5.365 ns and setup from -0.972 to -1.008 ns; legalization left the buffer at 2200.8 1451.5 um; reverted in c3f4ce6"
 clean-4-leaf-feed,brookite_dpd,global route,-1.332,,,,,,,"scratch session on a copy of clean-4's 5_1_groute.odb, not a flow stage: 25 tree and SRAM clock buffers with a clock pin after 5.0 ns fed from earlier ungated tree nets; latest clock pin 5.277 to 5.062 ns, but the SRAMs of u_bank_i_1 and u_bank_i_2 came out at 2.74 and 2.52 ns and setup fell from -0.972 to -1.332 ns; not adopted"
+clean-5-top-tree,brookite_dpd,tree,-2.120,,-0.617,0,,1565903,104061,"stage 4_tree at 1fb8f1a, 281 s at 13 threads: tree balanced again on a global route; latest clock pin 5.24 to 5.12 ns late (SRAM 5.163 to 5.117 ns), earliest 3.22 to 2.33 ns, setup -1.168 to -2.120 ns; missed, taken back in b2b7be7"
+clean-5-top-groute,brookite_dpd,global route,-0.971,-148.8,,0,,,,"first global route session at 1fb8f1a on clean-5-top-tree, 4,749 s at 13 threads: repair -1.646 to -0.971 ns; the second session was stopped at the end of the session"
+tile-whole-9,brookite_tile,signoff,0.313,,0.047,,,506092,29026,"make signoff-tile THREADS=2 at 1fb8f1a: SIGNOFF FAIL on mutants alone, 25 of 30 (mutant 27's proof undecided after 8 timeframes, mutant 26 survived); 27 checks passed"
